@@ -84,3 +84,11 @@ output_ns = [0.0, 8.0]
 figure = "payload_words_per_cycle"
 value = "bench_payload_words / bench_payload_cycles"
 min = 1.0
+
+# Outline at 1:1.5 and 54% utilization. The four stacked 64x256 macros with
+# their halos need 205.6 um of core height, so the die is at least about
+# 137.2 x 205.7 um (28,220 um2); 2% above that covers the row and site grid
+# and the larger decoder if DECODE_WIDTH 4 is taken.
+[[goal]]
+figure = "die_area_um2"
+max = 28800
