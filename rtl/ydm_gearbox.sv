@@ -44,7 +44,6 @@ module ydm_gearbox (
 
   for (genvar i = 0; i < 128; i++) begin : g_arrival
     assign received[i] = in_data[127-i];
-    assign head_mask[i] = ({1'b0, phase} + 8'(i)) < 8'd128;
   end
 
   assign received_twice = {received, received};
@@ -73,6 +72,12 @@ module ydm_gearbox (
   // this word unless the start falls into the next word.
   assign carry_empty = (phase == 7'd125) | (slip & (phase == 7'd124));
 
+  logic [6:0]   phase_next;
+  logic [127:0] head_mask_next;
+  logic         mask_clk;
+
+  assign phase_next = phase + (slip ? 7'd4 : 7'd3);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase         <= '0;
@@ -81,11 +86,33 @@ module ydm_gearbox (
     end else begin
       carry_pending <= block_end & ~carry_empty;
       if (block_end) begin
-        phase      <= phase + (slip ? 7'd4 : 7'd3);
+        phase      <= phase_next;
         word_count <= carry_empty ? 4'd0 : 4'd1;
       end else if (in_valid) begin
         word_count <= word_count + 4'd1;
       end
+    end
+  end
+
+  // Head mask, bit i set where position i of a word lies before the phase
+  // wraps. It is kept in flops beside the phase, because decoding it from
+  // the phase register left too little of the cycle for the 1,027 slice bits.
+  for (genvar i = 0; i < 128; i++) begin : g_head_mask
+    assign head_mask_next[i] = ({1'b0, phase_next} + 8'(i)) < 8'd128;
+  end
+
+  ydm_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (block_end | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    if (!rst_n) begin
+      head_mask <= '1;
+    end else begin
+      head_mask <= head_mask_next;
     end
   end
 
@@ -198,6 +225,11 @@ module ydm_gearbox (
   end
 
   assign blk_hdr = {assembly[0], assembly[1], assembly[2]};
+
+  // Head mask in step with the phase
+  for (genvar i = 0; i < 128; i++) begin : g_mask_check
+    assert property (@(posedge clk) disable iff (!rst_n) head_mask[i] == (({1'b0, phase} + 8'(i)) < 8'd128));
+  end
 
   // Rotator into assembly: the completing word shows as a block one cycle later
   assert property (@(posedge clk) disable iff (!rst_n) block_end && block_lock |=> blk_valid);

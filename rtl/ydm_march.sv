@@ -3,9 +3,11 @@
 // M0 to M5 over every address, driving the wrappers' BIST ports from flops.
 // Reads in an element that writes the other value are followed by an idle
 // compare cycle, because the wrappers share one line for write and expected data.
+// STAGES counts the register stages that a wrapper puts in front of its macro.
 module ydm_march #(
   parameter int ADDR_WIDTH = 6,
-  parameter int MACROS     = 4
+  parameter int MACROS     = 4,
+  parameter int STAGES     = 0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -29,7 +31,7 @@ module ydm_march #(
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
   localparam logic [2:0] DRAIN        = 3'd6;
 
-  localparam logic [ADDR_WIDTH-1:0] DRAIN_LAST = 3;
+  localparam logic [ADDR_WIDTH-1:0] DRAIN_LAST = ADDR_WIDTH'(3 + STAGES);
 
   logic                  go;
   logic                  go_q;

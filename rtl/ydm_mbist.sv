@@ -65,10 +65,11 @@ module ydm_mbist (
 
   assign bist_active = in_sel | eg_sel;
 
-  // Ingress macros, 4 x 64 words
+  // Ingress macros, 4 x 64 words, one register stage in each wrapper
   ydm_march #(
     .ADDR_WIDTH (6),
-    .MACROS     (4)
+    .MACROS     (4),
+    .STAGES     (1)
   ) u_in_march (
     .clk      (clk),
     .rst_n    (rst_n),

@@ -78,3 +78,40 @@ It is not, because its skew and offsets bench runs fail: the egress lanes
 fall out of step in the 4-cycle write bursts, and the trial queue did not
 cure it. Width 2 is frozen, and the departure from the sizing rule stays
 open in the README.
+
+Changes after the freeze
+------------------------
+
+Two setup misses of the clean sign-off run on ee71b01
+(:doc:`release_signoff`) had their cause in the RTL, and both were mended
+there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss at SS
+     - Path
+     - Cause
+     - Change
+   * - -38.9 ps in ``mbist`` and ``tap``, 208 endpoints
+     - ``in_bist_data_reg`` to ``u_ingress_buf.u_bank0.u_ram/wd_in``
+     - One data bit from the controller in the middle fans out to 1,024 data
+       pins over the 200 um ingress column: 0.45 ns of buffer tree and
+       multiplexer before four hold buffers
+     - Each ingress wrapper registers the controller's signals beside its
+       macro (``ydm_sram_64x256``), and the ingress controller waits one
+       cycle more before ``DONE`` (``ydm_march``, ``STAGES``). The four
+       stages are kept apart in synthesis.
+   * - -24.6 ps in ``func`` and ``capture``, 12 endpoints
+     - ``u_gearbox.phase[0]_reg`` to ``u_gearbox.g_slice[7].bits[83]_reg``
+     - The head mask was decoded from the phase register in the same cycle:
+       a fanout of 81 and ten levels of compare logic ahead of the slice
+       write masks
+     - The head mask is a register of its own, loaded from the next phase
+       when a block ends, with an assertion that it matches the phase
+       (``ydm_gearbox``)
+
+The bench passes all nine runs on the changed RTL (``signoff run
+signoff/yotei_dmap.toml --only design,bench``). The ingress BIST run takes
+one cycle more, 901 core cycles, and the whole program from the TAP pins is
+unchanged at 7,123 core cycles, because the egress run is the longer one.
