@@ -73,9 +73,14 @@ Data moves west to east through one pipeline on the core clock ``clk``.
        ``ydm_sync``, ``ydm_reset_sync``
      - The only modules that instantiate kit macros and kit cells.
 
-``DECODE_WIDTH`` is 2. At that width the decoder drains a 1027b block in eight
-cycles, which is 128.4 payload bits a cycle against the 128 that the input can
-take, so a payload word can be accepted in every cycle without backing up.
+``DECODE_WIDTH`` is 2, decided after two attempts at 4 (the sizing run
+record). At that width the decoder drains a 1027b block in eight cycles,
+which is 128.4 payload bits a cycle against the 128 that the input can take,
+so a payload word can be accepted in every cycle without backing up. Width 4
+passed the bench only when the lane distributor paced its groups back to two
+blocks a cycle, so it would add about 3,500 cells that serve no function.
+The planned size is what width 2 needs with the clock tree and repair, about
+46,000 cells as placed.
 
 Internal interfaces
 -------------------
@@ -331,7 +336,10 @@ Memories
        port, writes first, reads in the free cycles.
 
 Each macro sits behind its wrapper with the BIST multiplexer and a read
-comparator. The macros have a typical timing view only, so timing puts a 10%
+comparator. The ingress wrappers also hold one register stage of the BIST
+controller's signals beside their macro, because the ingress column is
+200 um tall and a single controller in the middle could not reach the top
+macro's 256 data pins within a cycle. The macros have a typical timing view only, so timing puts a 10%
 derate on them, and every figure that rests on them is an estimate.
 Simulation uses the project's models in ``sim/``, because fakeram7_64x256
 ships no model and the kit's fakeram7_256x34 model ORs each write into the

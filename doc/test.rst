@@ -265,7 +265,11 @@ this order:
 In the wrappers the write data and the expected read data share one line, and
 a read is compared in the cycle after it. A read followed by a write of the
 other value therefore leaves one idle cycle between them for the compare. A
-mismatch sets the macro's ``FAIL`` bit two cycles after the read.
+mismatch sets an egress macro's ``FAIL`` bit two cycles after the read. The
+ingress wrappers register the controller's signals once beside each macro,
+because the controller sits up to 200 um away in the middle of the block, so
+there the bit is set three cycles after the read and the ingress controller
+waits one cycle longer before it sets ``DONE``.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +281,7 @@ mismatch sets the macro's ``FAIL`` bit two cycles after the read.
    * - Ingress
      - 4 x fakeram7_64x256
      - 64
-     - 900
+     - 901
    * - Egress
      - 8 x fakeram7_256x34
      - 256
@@ -285,7 +289,17 @@ mismatch sets the macro's ``FAIL`` bit two cycles after the read.
 
 The run length counts from the core edge at which the synchronized ``RUN``
 starts the run to the edge at which ``DONE`` is set, which is 14 cycles for
-each word and 4 more.
+each word and 4 more, 5 more for the ingress controller.
+
+A run stops in the cycle in which its synchronized ``ENABLE`` or ``RUN``
+clears, whether a scan, Test-Logic-Reset or ``trst_n`` cleared it. ``DONE``
+then stays clear, and ``FAIL`` holds only mismatches of reads that the macros
+made before the stop, so a stopped run on macros without fault leaves every
+``FAIL`` bit clear. Note that a read issued in the cycle in which ``ENABLE``
+clears never reaches its macro, because the multiplexer has already handed
+the macro back to the datapath. Its compare would see the word left by the
+access before it (at the first read of M2, the 0 read during the last write
+of M1, against an expected 1), and it must not be counted.
 
 ICL and PDL
 -----------
@@ -413,3 +427,54 @@ chains. The TAP and the network are test instruments that the TAP pins test
 themselves, and scanning them would disturb the test access they provide. The
 first stages of a reset synchronizer clear asynchronously, and the kit has no
 scan flop with an asynchronous clear.
+
+Testbench
+---------
+
+The top-level testbench reaches test access only through the pins, as a
+tester does. Its ``bist`` run makes the checks below in this order. The
+``resets`` run adds ``trst_n`` in traffic, in an APB access and in the middle
+of a TAP scan, and a scan in the first cycle after ``trst_n``. In every run,
+``tdo`` and ``tdo_en`` may change only at a falling edge of ``tck`` or when
+``trst_n`` falls, and ``tdo_en`` must be high exactly while the controller
+shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Step
+     - Checks
+   * - TAP registers
+     - ``IDCODE`` after ``trst_n`` and after Test-Logic-Reset by ``tms``, the
+       IR capture of 0001, bypass scans under ``BYPASS`` and ``EXTEST``, scans
+       through Pause-DR and Pause-IR, and an IR update straight from
+       Capture-IR.
+   * - BIST in traffic
+     - Steps 3 to 8 of the program while traffic runs. Between step 5 and
+       step 8 ``tx_lane_valid`` and ``rx_ready`` stay low, ``freq_word``
+       holds and ``STATUS`` reads ``BIST_ACTIVE``. Both controllers report
+       ``DONE`` with no ``FAIL``, and the program ends within 50,000 core
+       cycles.
+   * - Traffic after BIST
+     - The datapath restarts empty, and a new case arrives complete on every
+       lane, each 1027b block's first 66b block at most 14 cycles after the
+       block's last payload word.
+   * - Second session
+     - Steps 5 to 8 again. The first capture shows ``DONE`` from the first
+       session.
+   * - Test-Logic-Reset by ``tms``
+     - A run in progress ends, both SIBs close, and ``rx_ready`` and
+       ``STATUS`` return.
+   * - Runs stopped by ``trst_n``
+     - Nine egress runs, each stopped by ``trst_n`` one core cycle later than
+       the one before, from 1,022 to 1,030 cycles after the update that
+       started it. The stop at 1,026 falls on the first read of M2. Every
+       run leaves ``DONE`` and all eight ``FAIL`` bits clear, and
+       ``rx_ready`` and ``STATUS`` return afterwards.
+
+The testbench sees only the ports, so a fault that changes nothing there
+escapes it, and the mutants check shows two such kinds. A macro's chip enable
+held high while BIST owns the macro only adds reads that no compare and no
+output uses. The saturation of a 32-bit event counter needs 2^32 events,
+about 4 s of core time, and no register preloads a counter.

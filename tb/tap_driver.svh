@@ -66,6 +66,15 @@ always @(negedge tck or negedge trst_n) begin
   end
 end
 
+// Core cycle of the latest Update-DR, for stimulus placed after an update
+int tap_update_cycle = 0;
+
+always @(negedge tck) begin
+  if (tap_state == TAP_UPDATE_DR) begin
+    tap_update_cycle = cycle;
+  end
+end
+
 // TDO timing
 // tdo and tdo_en are launched from falling-edge flops, and tdo_en is high
 // exactly while the controller shifts. After trst_n, tdo_en may keep its

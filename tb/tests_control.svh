@@ -530,13 +530,48 @@ task automatic bist_session(bit open_network, logic [19:0] first_capture, output
   end
 endtask
 
+// Egress runs stopped by trst_n on consecutive core cycles
+// Only the egress SIB is open, so the path is 13 bits: V[0] the egress SIB,
+// V[11:1] the egress TDR and V[12] the closed ingress SIB. Each scan reads the
+// status that the previous stopped run left and starts the next run.
+task automatic bist_stop_sweep(int first_offset, int last_offset);
+  logic [3:0]   captured;
+  logic [255:0] data_out;
+
+  bist_window = 1'b1;
+  for (int offset = first_offset; offset <= last_offset + 1; offset++) begin
+    tap_move(1'b0);
+    tap_shift_ir(4'b1000, captured);
+    ijtag_scan(2, 20'h1, 20'h0, "open the egress SIB");
+    tap_shift_dr(13, (offset <= last_offset) ? 256'h0007 : 256'h0001, data_out);
+    if (offset > first_offset && data_out[12:0] !== 13'h0001) begin
+      report_error($sformatf("egress status reads 0x%04h after a run stopped %0d cycles after its update, expected 0x0001",
+                             data_out[12:0], offset - 1));
+    end
+    if (offset > last_offset) begin
+      break;
+    end
+
+    while (cycle < tap_update_cycle + offset) begin
+      @(negedge clk);
+    end
+    #0.1;
+    trst_n = 1'b0;
+    @(negedge tck);
+    #2.0;
+    trst_n = 1'b1;
+  end
+  wait_cycles(12);
+  bist_window = 1'b0;
+endtask
+
 task automatic test_bist();
   logic [255:0] data_out;
   logic [3:0]   captured;
   int           cycles;
   int           start_cycle;
 
-  watchdog_cycles = 48000;
+  watchdog_cycles = 56000;
   power_on_reset();
 
   report_step("TAP registers");
@@ -627,4 +662,16 @@ task automatic test_bist();
   tap_shift_dr(20, 256'h35C3C, data_out);
   check_equal("2-bit path after Test-Logic-Reset", data_out[19:0], {18'h35C3C & 18'h3FFFF, 2'b00});
   apb_expect(REG_STATUS, 0, "STATUS after Test-Logic-Reset by tms");
+
+  // Stops around the first read of M2
+  // M2 starts 1,024 cycles into an egress run, and its first read is the
+  // one stopped by a trst_n that falls 1,026 cycles after the update. That
+  // read never reaches the macros, so its compare would see the 0 that the
+  // last write of M1 left in the read port against an expected 1.
+  report_step("runs stopped by trst_n");
+  bist_stop_sweep(1022, 1030);
+  if (!rx_ready) begin
+    report_error("rx_ready low after the stopped runs");
+  end
+  apb_expect(REG_STATUS, 0, "STATUS after the stopped runs");
 endtask
