@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work. Each
 finding below comes with a failing case worked through the plan, and the plan
 was changed as the fix column says. A second reading of the plan added the
-cases S1 to S3. The last column names the test or run in this repository
+cases S1 to S3. Rows W1 to W5 come from the review of a width-4 egress design
+that was then set aside. The last column names the test or run in this repository
 that covers the finding.
 
 .. list-table::
@@ -222,3 +223,39 @@ test case, placed timing and the first clock tree. Each changed the design as th
      - The word register loads every cycle and ``in_valid`` qualifies it.
      - Every bench run; the bench drives noise on an idle deframer bus, which
        catches a stuck ``in_valid`` in the loop's frame count.
+   * - W1
+     - Width 4 with the egress lanes reading ahead into a queue and releasing
+       block k when block k + ``SKEW`` is written: at skews 1 to 3 the blocks
+       due inside a burst were written in that burst, every cycle of which is
+       a write, so they can be read only after it. A lane at skew 1 runs 4
+       blocks behind instead of 1, and skews 1 and 2 look the same at the
+       port.
+     - High
+     - Not adopted. Width 2 is kept (``runs/sizing.rst``).
+     - Bench run ``skew``, which failed on this design at 5 to 7 cycles.
+   * - W2
+     - The same plan said a lowered skew drains at the rate of the free
+       cycles. At full rate 512 of 515 free cycles in 1,027 are needed to keep
+       up, so 192 to 0 takes about 63,700 cycles.
+     - Medium
+     - Not adopted, as W1.
+     - None.
+   * - W3
+     - A marker that falls between the last group of one 1027b block and the
+       first of the next, once in four marker periods, would hold the first
+       66b block a cycle and break the 12-cycle latency.
+     - Medium
+     - Not adopted, as W1.
+     - Bench run ``markers`` at width 2.
+   * - W4
+     - After a five-write burst a lane at skew 4 can run two blocks late for
+       about 670 cycles, not one.
+     - Low
+     - Not adopted, as W1.
+     - None.
+   * - W5
+     - The six-entry queues, 1,632 flops with their multiplexers, were in
+       neither the size table nor the floorplan's 10 um channels.
+     - Low
+     - Not adopted, as W1.
+     - None.
