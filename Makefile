@@ -27,9 +27,10 @@ SCAN_TCL  := flow/yotei_dmap/scan.tcl
 CTS_ODB   := $(BUILD_DIR)/cts/$(DESIGN).odb
 HOLD_ODB  := $(BUILD_DIR)/hold/$(DESIGN).odb
 ROUTE_ODB := $(BUILD_DIR)/route/$(DESIGN).odb
+ECO_ODB   := $(BUILD_DIR)/eco/$(DESIGN).odb
 FINAL_ODB := $(BUILD_DIR)/final/$(DESIGN).odb
 
-.PHONY: libs synth floorplan global_place place cts hold route final handoff signoff report-modes drop early check-floorplan check-floorplan-bad test-flow-checks check-bumps ci-flow ci clean
+.PHONY: libs synth floorplan global_place place cts hold route eco final handoff signoff report-modes drop early check-floorplan check-floorplan-bad test-flow-checks check-bumps ci-flow ci clean
 
 libs:
 	$(STAGE) $(LIB_DIR) --inputs flow/libs.py --env FLOW_HOME --outputs $(LIBS_DONE) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_FF.lib $(LIB_DIR)/fakeram7_256x34_FF.lib -- \
@@ -74,15 +75,31 @@ route: hold
 	$(STAGE) $(BUILD_DIR)/route --inputs $(HOLD_ODB) flow/route.tcl $(CLOSING_INPUTS) \
 	  --outputs $(ROUTE_ODB) $(BUILD_DIR)/route/$(DESIGN).scan_chains -- $(OPENROAD) flow/route.tcl
 
-final: route
-	$(STAGE) $(BUILD_DIR)/final --inputs $(ROUTE_ODB) flow/final.tcl flow/stream.py $(CLOSING_INPUTS) \
+# ECO on the routed database, one session a mode in this order: shift mends
+# the hold of the crossings that the tester clocks in phase, then tap mends
+# setup, slew and hold on the functional and scan paths and routes what both
+# sessions changed
+ECO_MODES := shift tap
+
+eco: route
+	$(STAGE) $(BUILD_DIR)/eco --inputs $(ROUTE_ODB) flow/eco.tcl flow/extract.tcl flow/yotei_dmap/eco.tcl $(CLOSING_INPUTS) \
+	  --outputs $(ECO_ODB) $(BUILD_DIR)/eco/$(DESIGN).scan_chains -- sh -c \
+	  'rm -f $(BUILD_DIR)/eco/corners.rpt && source=route && last=$(lastword $(ECO_MODES)) && \
+	   for mode in $(ECO_MODES); do \
+	     EXTRACT_SOURCE=$$source EXTRACT_SPEF=$(BUILD_DIR)/eco/$$mode.spef $(OPENROAD) flow/extract.tcl && \
+	     MODE=$$mode ECO_SOURCE=$$source ECO_SPEF=$(BUILD_DIR)/eco/$$mode.spef ECO_ROUTE=$$([ $$mode = $$last ] && echo 1 || echo 0) \
+	       $(OPENROAD) flow/eco.tcl || exit 1; \
+	     source=eco; done'
+
+final: eco
+	$(STAGE) $(BUILD_DIR)/final --inputs $(ECO_ODB) flow/final.tcl flow/stream.py $(CLOSING_INPUTS) \
 	  --outputs $(FINAL_ODB) $(BUILD_DIR)/final/$(DESIGN).gds $(BUILD_DIR)/final/$(DESIGN).v \
 	  $(BUILD_DIR)/final/$(DESIGN).scan_chains -- $(OPENROAD) flow/final.tcl
 
 # Views for chip integration, with copies of the final stage's files
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_FROM := $(addprefix $(BUILD_DIR)/final/$(DESIGN).,odb spef gds v scan_chains)
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef _SS.lib _FF.lib _func.sdc _shift.sdc _capture.sdc \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef _SS.lib _TT.lib _FF.lib _func.sdc _shift.sdc _capture.sdc \
   _mbist.sdc _tap.sdc .gds .v .spef .scan_chains) $(HANDOFF_DIR)/yotei_dmap.icl $(HANDOFF_DIR)/mbist.pdl \
   $(HANDOFF_DIR)/MANIFEST
 
@@ -93,9 +110,11 @@ handoff: final
 
 # Sign-off, then the own checks on the final netlist and on the figures of
 # that run. Every step runs, and the target fails if any of them does.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks NETLIST=$(BUILD_DIR)/final/$(DESIGN).v || status=1; \
 	$(MAKE) check-scan NETLIST=$(BUILD_DIR)/final/$(DESIGN).v \
 	  SCAN_CHAINS=$(BUILD_DIR)/final/$(DESIGN).scan_chains || status=1; \
@@ -103,6 +122,9 @@ signoff: final
 	$(MAKE) check-bench-figures check-macro-power || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) check-handoff || status=1; \
+	$(MAKE) record-results NETLIST=$(BUILD_DIR)/final/$(DESIGN).v \
+	  RECORD_RUN="make signoff on $$(git rev-parse --short HEAD)" || status=1; \
 	exit $$status
 
 # Project checks on the placed database

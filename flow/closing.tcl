@@ -109,3 +109,88 @@ proc extract_corners {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# Clock gate nearest above a clock pin, or the clock port's name where the
+# pin hangs on the ungated tree
+proc clock_branch {iterm} {
+  for {set depth 0} {$depth < 48} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Hold endpoints under the margin, sorted by class, so that the repair's
+# buffer count can be laid at its causes: SRAM inputs, paths from input
+# ports, scan inputs, crossings between clocks, and flop to flop paths
+# between different branches of one clock or within one branch
+proc report_hold_classes {title file margin} {
+  set block [ord::get_db_block]
+  set counts {}
+  set worst {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200000 \
+                      -endpoint_path_count 1] {
+    set end_iterm [sta::sta_to_db_pin [$path_end pin]]
+    set end_inst NULL
+    set end_name ""
+    if {$end_iterm ne "NULL" && ![catch {$end_iterm getInst} inst]} {
+      set end_inst $inst
+      set end_name [[$end_iterm getMTerm] getName]
+    }
+    set start_iterm NULL
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [catch {$iterm getInst} inst]} continue
+      if {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+        set start_iterm $iterm
+        break
+      }
+    }
+    if {$end_inst ne "NULL" && [[$end_inst getMaster] isBlock]} {
+      set class sram_input
+    } elseif {$start_iterm eq "NULL"} {
+      set class from_port
+    } elseif {$end_name eq "SI"} {
+      set class scan_input
+    } else {
+      set end_clock [expr {$end_inst eq "NULL" ? "NULL" : [$end_inst findITerm CLK]}]
+      set start_branch [clock_branch $start_iterm]
+      set end_branch [expr {$end_clock eq "NULL" ? "" : [clock_branch $end_clock]}]
+      if {$end_clock eq "NULL"} {
+        set class other
+      } elseif {$start_branch eq $end_branch} {
+        set class same_branch
+      } else {
+        set class across_branches
+      }
+    }
+    dict incr counts $class
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
+      dict set worst $class $slack
+    }
+  }
+  set handle [open $file a]
+  puts $handle "$title: hold endpoints under $margin ps by class"
+  foreach class [lsort [dict keys $counts]] {
+    puts $handle [format "  %-16s %6d  worst %+.1f ps" $class [dict get $counts $class] [dict get $worst $class]]
+  }
+  close $handle
+}

@@ -51,11 +51,12 @@ puts [format "pclk delay: %d cells, pclk mean %.1f ps against clk %.1f ps at the
   $count [expr {[dict get [mean_latency pclk] slow] * 1e12}] [expr {$clk_mean * 1e12}]]
 detailed_placement
 
-# Each SRAM goes on the net of the ungated clk tree, at any level, that
-# clocks it nearest $sram_clock_delay from the mean of the flops at the slow
-# corner, and behind delay cells if it is still early
+# True when a net hangs from the clk port through clock buffers alone
 proc ungated_net {net} {
   for {set depth 0} {$depth < 48} {incr depth} {
+    if {$net eq "NULL"} {
+      return 0
+    }
     if {[llength [$net getBTerms]]} {
       return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
     }
@@ -97,30 +98,6 @@ proc tree_nets_near {iterm count} {
   return $nets
 }
 
-# Moves a clock pin to the nearby tree net that clocks it nearest the target
-# at the slow corner, trying each. A full estimate of the wires for every try
-# would take minutes, so the tries see the moved net without its wire, about
-# 15 ps early, and the estimate is made again once the choice is made.
-proc hang_nearest {iterm target count} {
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set best [$iterm getNet]
-  set best_error Inf
-  if {$best ne "NULL"} {
-    set best_error [expr {abs([dict get [pin_latency $pin_name clk] slow] - $target)}]
-  }
-  foreach net [tree_nets_near $iterm $count] {
-    $iterm disconnect
-    $iterm connect $net
-    set error [expr {abs([dict get [pin_latency $pin_name clk] slow] - $target)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best $net
-    }
-  }
-  $iterm disconnect
-  $iterm connect $best
-  return $best_error
-}
 
 # The clock port or the clock gate that a clock net hangs from
 proc clock_root {net} {
@@ -228,6 +205,84 @@ proc delay_clock_pin {iterm target tolerance cell limit} {
   return $count
 }
 
+# Moves the feed of each group of clock pins whose mean arrival lies more
+# than the tolerance from the flop mean: the input of its leaf buffer, or the
+# clock pin of its clock gate. The feed goes to the nearby net of the ungated
+# tree that brings the group's mean nearest the flop mean, behind delay
+# cells where that is still early.
+proc balance_feeds {groups mean tolerance choices} {
+  global port_delay_cell port_delay_cells_max
+  set moved 0
+  set delays 0
+  dict for {feed latencies} $groups {
+    set offset [expr {[average $latencies] - $mean}]
+    if {abs($offset) <= $tolerance} continue
+    set feed_name "[[$feed getInst] getName]/[[$feed getMTerm] getName]"
+    set target [expr {[dict get [pin_latency $feed_name clk] slow] - $offset}]
+    set best [$feed getNet]
+    set best_error [expr {abs($offset)}]
+    foreach net [tree_nets_near $feed $choices] {
+      if {[below $net [$feed getInst]]} continue
+      $feed disconnect
+      $feed connect $net
+      set latency [dict get [pin_latency $feed_name clk] slow]
+      # An early net can be delayed, a late one cannot
+      set error [expr {$latency <= $target ? ($target - $latency) / 4 : ($latency - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $net
+      }
+    }
+    $feed disconnect
+    $feed connect $best
+    incr moved
+    estimate_parasitics -placement
+    incr delays [delay_clock_pin $feed $target $tolerance $port_delay_cell $port_delay_cells_max]
+  }
+  estimate_parasitics -placement
+  return [list $moved $delays]
+}
+
+# Clock gate groups first. The builder balances the gated branches against
+# the ungated tree only coarsely: the large decoder groups came out about
+# 40 ps early and the small pointer and counter groups about 50 ps late, and
+# every path between them then takes hold buffers or loses setup.
+if {$gate_group_hang} {
+  estimate_parasitics -placement
+  set mean [dict get [mean_latency clk] slow]
+  set groups {}
+  set members {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate [$block findInst [clock_branch $iterm]]
+    if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} continue
+    if {[clock_root [[$gate findITerm CLK] getNet]] ne "clk"} continue
+    set latency [pin_latency [get_full_name $pin] clk]
+    if {[dict exists $latency slow]} {
+      dict lappend groups [$gate findITerm CLK] [dict get $latency slow]
+      dict lappend members [$gate findITerm CLK] [get_full_name $pin]
+    }
+  }
+  set before {}
+  dict for {feed latencies} $groups {
+    lappend before [expr {([average $latencies] - $mean) * 1e12}]
+  }
+  lassign [balance_feeds $groups $mean $gate_group_tolerance $port_net_choices] moved delays
+  set mean [dict get [mean_latency clk] slow]
+  set after {}
+  dict for {feed pins} $members {
+    set latencies [lmap pin $pins {dict get [pin_latency $pin clk] slow}]
+    lappend after [expr {([average $latencies] - $mean) * 1e12}]
+  }
+  set line [format "gate groups: %d, %d feeds moved, %d delay cells, means %.1f to %+.1f ps from the flop mean, before %.1f to %+.1f ps" \
+    [dict size $groups] $moved $delays [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+  puts $line
+}
+
 # Registers on the core's data ports go near the mean arrival of the flops,
 # because the port budgets count from it and the builder leaves the west and
 # east edges up to 100 ps late. Each group of port registers on one leaf
@@ -253,33 +308,7 @@ if {$port_register_hang} {
     dict lappend groups $feed [dict get [pin_latency "[$inst getName]/CLK" clk] slow]
   }
 
-  set moved 0
-  set delays 0
-  dict for {feed latencies} $groups {
-    set offset [expr {[average $latencies] - $mean}]
-    if {abs($offset) <= $port_register_tolerance} continue
-    set feed_name "[[$feed getInst] getName]/[[$feed getMTerm] getName]"
-    set target [expr {[dict get [pin_latency $feed_name clk] slow] - $offset}]
-    set best [$feed getNet]
-    set best_error [expr {abs($offset)}]
-    foreach net [tree_nets_near $feed $port_net_choices] {
-      if {[below $net [$feed getInst]]} continue
-      $feed disconnect
-      $feed connect $net
-      set latency [dict get [pin_latency $feed_name clk] slow]
-      # An early net can be delayed, a late one cannot
-      set error [expr {$latency <= $target ? ($target - $latency) / 4 : ($latency - $target)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best $net
-      }
-    }
-    $feed disconnect
-    $feed connect $best
-    incr moved
-    estimate_parasitics -placement
-    incr delays [delay_clock_pin $feed $target $port_register_tolerance $port_delay_cell $port_delay_cells_max]
-  }
+  lassign [balance_feeds $groups $mean $port_register_tolerance $port_net_choices] moved delays
   estimate_parasitics -placement
 
   set handle [open $report a]
@@ -297,34 +326,222 @@ if {$port_register_hang} {
   puts $line
   close $handle
 }
-# The SRAMs go on last, because the port register moves change the
-# latency of the nets that they would otherwise hang on
+# SRAM clock branches. The SRAMs go on last, because the port register
+# moves change the latency of the tree nets. Each SRAM clock pin gets a
+# buffer of its own beside the macro. Its input goes on the ungated tree net
+# that brings the pin nearest its target: the nets of the nearest clock
+# buffers and the nets one and two levels above them, because the leaves at
+# the north edge arrive after the target. A try is judged by the latency at
+# the net's load pin nearest the macro, plus the branch buffer and the wire
+# to it, which saves estimating every net again for each try. Delay cells
+# after the buffer make up what is still early.
+# Load pin of a clock net nearest a point, with its distance in um
+proc nearest_load {net x y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set best NULL
+  set best_distance Inf
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [list $best $best_distance]
+}
+
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} {
+    return NULL
+  }
+  return [$input getNet]
+}
+
+proc feed_candidates {iterm count} {
+  set nets {}
+  foreach net [tree_nets_near $iterm $count] {
+    for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+      if {$net ni $nets && [ungated_net $net]} {
+        lappend nets $net
+      }
+      set net [parent_net $net]
+    }
+  }
+  return $nets
+}
+
 if {$sram_clock_hang} {
   estimate_parasitics -placement
   set mean [dict get [mean_latency clk] slow]
   set target [expr {$mean + $sram_clock_delay}]
-  foreach iterm $sram_pins {
-    hang_nearest $iterm $target $sram_net_choices
-  }
-  estimate_parasitics -placement
-
-  # Delay cells where the chosen net is still early by more than the tolerance
   set dbu [$block getDefUnits]
+  set branch_master [[ord::get_db] findMaster $sram_branch_cell]
+  set handle [open $report a]
   foreach iterm $sram_pins {
     set inst [$iterm getInst]
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
     lassign [$iterm getAvgXY] found x y
     set box [$inst getBBox]
-    set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2.5 * $dbu : [$box xMax] + 2.5 * $dbu}]
+    set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 3 * $dbu : [$box xMax] + 3 * $dbu}]
+
+    # Branch buffer beside the pin
+    set name sram_clock_branch_[$inst getId]
+    set buffer [odb::dbInst_create $block $branch_master $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set branch_net [odb::dbNet_create $block ${name}_net]
+    $branch_net setSigType CLOCK
+    [$buffer findITerm Y] connect $branch_net
+    $iterm connect $branch_net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    set feed [$buffer findITerm A]
+
+    # Feeds ranked by the latency at their load pin nearest the macro plus
+    # the branch, and the best few timed with the wires estimated again.
+    # Late counts four times early, because delay cells mend early only.
+    set ranked {}
+    set candidates [feed_candidates $iterm $sram_net_choices]
+    foreach net $candidates {
+      lassign [nearest_load $net $x $y] load distance
+      if {$load eq "NULL"} continue
+      set latency [dict get [pin_latency $load clk] slow]
+      set latency [expr {$latency + $sram_branch_delay + $distance * $sram_branch_wire_delay}]
+      set error [expr {$latency <= $target ? ($target - $latency) / 4 : ($latency - $target)}]
+      lappend ranked [list $error $net]
+    }
+    set best NULL
+    set best_error Inf
+    set best_latency 0
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_feeds_timed - 1}]] {
+      set net [lindex $entry 1]
+      $feed connect $net
+      estimate_parasitics -placement
+      set latency [dict get [pin_latency $pin_name clk] slow]
+      set error [expr {$latency <= $target ? ($target - $latency) / 4 : ($latency - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $net
+        set best_latency $latency
+      }
+      $feed disconnect
+    }
+    $feed connect $best
+    puts $handle [format "SRAM branch %s: %d feeds judged, %s chosen at %.1f ps against %.1f ps" \
+      $pin_name [llength $candidates] [$best getName] [expr {$best_latency * 1e12}] [expr {$target * 1e12}]]
+  }
+  close $handle
+  detailed_placement
+  estimate_parasitics -placement
+
+  # Branches chosen early in the loop were timed before the later ones
+  # loaded their feeds. Those now late by more than the tolerance choose
+  # again, among more feeds, with every other branch in place.
+  set handle [open $report a]
+  foreach iterm $sram_pins {
+    set inst [$iterm getInst]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set latency [dict get [pin_latency $pin_name clk] slow]
+    if {$latency <= $target + $sram_delay_tolerance} continue
+    lassign [$iterm getAvgXY] found x y
+    set feed [[$block findInst sram_clock_branch_[$inst getId]] findITerm A]
+    set best [$feed getNet]
+    set best_latency $latency
+    set ranked {}
+    foreach net [feed_candidates $iterm $sram_net_choices] {
+      if {$net eq $best} continue
+      lassign [nearest_load $net $x $y] load distance
+      if {$load eq "NULL"} continue
+      set guess [expr {[dict get [pin_latency $load clk] slow] + $sram_branch_delay + $distance * $sram_branch_wire_delay}]
+      lappend ranked [list [expr {abs($guess - $target)}] $net]
+    }
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {2 * $sram_feeds_timed - 1}]] {
+      set net [lindex $entry 1]
+      $feed disconnect
+      $feed connect $net
+      estimate_parasitics -placement
+      set latency [dict get [pin_latency $pin_name clk] slow]
+      set error [expr {$latency <= $target ? ($target - $latency) / 4 : ($latency - $target)}]
+      set best_error [expr {$best_latency <= $target ? ($target - $best_latency) / 4 : ($best_latency - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_latency $latency
+      }
+    }
+    $feed disconnect
+    $feed connect $best
+    estimate_parasitics -placement
+    puts $handle [format "SRAM branch %s: chosen again, %s at %.1f ps against %.1f ps" \
+      $pin_name [$best getName] [expr {$best_latency * 1e12}] [expr {$target * 1e12}]]
+  }
+  close $handle
+
+  # Delay cells where the branch is still early by more than the tolerance
+  foreach iterm $sram_pins {
+    set inst [$iterm getInst]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set buffer [$block findInst sram_clock_branch_[$inst getId]]
+    lassign [[$buffer findITerm Y] getAvgXY] found x y
     for {set count 0} {$count < $sram_delay_cells_max} {incr count} {
       if {[dict get [pin_latency $pin_name clk] slow] >= $target - $sram_delay_tolerance} break
       set name sram_clock_delay_[$inst getId]_$count
       insert_buffer -buffer_cell $sram_delay_cell -net [get_nets -of_objects [get_pins $pin_name]] \
-        -load_pins [get_pins $pin_name] -location [list [expr {$x / $dbu}] [expr {$y / double($dbu)}]] \
+        -load_pins [get_pins $pin_name] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net
+      estimate_parasitics -placement
     }
   }
 }
+
+# Clock pins over the slew target at the slow corner. The target lies below
+# the sign-off limit, because the routed wires load the leaves more than the
+# estimate does. A clock buffer that drives such a pin is upsized, and any
+# other driver, a clock gate, gets a clock buffer after it.
+proc slow_clock_pins {limit} {
+  set found {}
+  foreach pin [concat [get_pins -of_objects [all_registers] -filter "is_clock"] \
+                 [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_clock"]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+estimate_parasitics -placement
+set slow_pins [slow_clock_pins [expr {$clock_slew_target * 1e12}]]
+set fixed 0
+foreach net [lsort -unique [lmap pin $slow_pins {get_full_name [get_nets -of_objects $pin]}]] {
+  set driver [[$block findNet $net] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] eq $clock_buffer} {
+    replace_cell [get_cells [$inst getName]] $clock_buffer_strong
+  } else {
+    lassign [$driver getAvgXY] found x y
+    set dbu [$block getDefUnits]
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets $net] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_slew_[$inst getId] -net_name clock_slew_[$inst getId]_net
+  }
+  estimate_parasitics -placement
+  incr fixed
+}
+estimate_parasitics -placement
+set line [format "clock slew: %d pins over %.0f ps at the slow corner on %d nets, %d after repair" \
+  [llength $slow_pins] [expr {$clock_slew_target * 1e12}] $fixed [llength [slow_clock_pins [expr {$clock_slew_target * 1e12}]]]]
+set handle [open $report a]
+puts $handle $line
+close $handle
+puts $line
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -342,7 +559,10 @@ foreach iterm $sram_pins {
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   dict for {corner value} [pin_latency $pin_name clk] {
     set offset [expr {($value - [dict get $means $corner]) * 1e12}]
-    puts $handle [format "SRAM clock %s %s %.1f ps, %+.1f ps from the mean" $pin_name $corner [expr {$value * 1e12}] $offset]
+    set miss [expr {$offset - $sram_clock_delay * 1e12}]
+    puts $handle [format "SRAM clock %s %s %.1f ps, %+.1f ps from the mean, %+.1f ps from the target%s" \
+      $pin_name $corner [expr {$value * 1e12}] $offset $miss \
+      [expr {$corner eq "slow" && abs($miss) > $sram_delay_tolerance * 1e12 ? " OUTSIDE" : ""}]]
   }
 }
 close $handle
@@ -350,6 +570,7 @@ report_clock_skew -digits 1 >> $report
 report_clock_latency -digits 1 >> $report
 puts [exec grep -E "mean|SRAM" $report]
 report_corners before_repair $build_dir/cts/corners.rpt
+report_hold_classes before_repair $report $hold_margin
 
 # Repair with the SLVT cells free
 unset_dont_use [get_lib_cells $fast_vt_cells]

@@ -9,6 +9,7 @@ set mode $::env(MODE)
 load_closing_stage $::env(HOLD_SOURCE) $mode
 estimate_parasitics -placement
 report_corners "$mode before_repair" $build_dir/hold/corners.rpt
+report_hold_classes "$mode before_repair" $build_dir/hold/corners.rpt $hold_margin
 
 unset_dont_use [get_lib_cells $fast_vt_cells]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization

@@ -28,6 +28,14 @@ set sram_delay_cell BUFx2_ASAP7_75t_L
 set sram_delay_cells_max 4
 set sram_delay_tolerance 15e-12
 set sram_net_choices 10
+set sram_branch_cell BUFx12_ASAP7_75t_L
+set sram_branch_delay 18e-12
+set sram_branch_wire_delay 0.5e-12
+set sram_feeds_timed 3
+set clock_buffer_strong BUFx16f_ASAP7_75t_L
+set clock_slew_target 50e-12
+set gate_group_hang 1
+set gate_group_tolerance 15e-12
 set port_register_hang 1
 set port_inputs {rx_data rx_valid rx_sof}
 set port_resets {rst_n presetn}
