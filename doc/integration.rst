@@ -1,15 +1,27 @@
 Chip integration
 ================
 
-Yotei-DMAP goes into the chip as one hard block, ``yotei_dmap``, with its
-pins on the block edge and its own power mesh on M8 and M9. The chip team
-receives the views below, which are written from the block's final database
-into ``build/yotei_dmap/handoff``. A ``MANIFEST`` in the same folder names
-every file and the database that it came from.
+Yotei-DMAP goes into the chip as one hard block, ``yotei_dmap``, of
+137.16 x 205.74 um. The deframer pins are on the west edge, the client lanes
+and the frequency word on the east edge, and APB, TAP, scan, clocks and resets
+on the south edge. The block has its own power mesh on M8 and M9, fed from
+twelve bumps above it, and it uses M1 to M7 for its own routing.
+
+The block is not signed off yet. Unless a figure says otherwise it comes from
+the clean ``make signoff`` run on ee71b01 (run record *Clean make signoff*),
+called the earlier run below, or from the hand-off views written from that
+run's final database. Figures that the chip needs from the signed-off run are
+marked, and the section Figures still to come says where each one will be
+read.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/yotei_dmap/handoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 46 26
+   :widths: 30 46 24
 
    * - File
      - Contents
@@ -21,84 +33,596 @@ every file and the database that it came from.
    * - ``yotei_dmap.lef``
      - Abstract for placement and routing
      -
-   * - ``yotei_dmap_SS.lib``
-     - Timing model
-     - Slow corner (SS), ``func``
-   * - ``yotei_dmap_FF.lib``
-     - Timing model
-     - Fast corner (FF), ``func``
+   * - ``yotei_dmap_SS.lib``, ``yotei_dmap_TT.lib``, ``yotei_dmap_FF.lib``
+     - Timing models
+     - SS, TT and FF, ``func``
    * - ``yotei_dmap_func.sdc``, ``_shift``, ``_capture``, ``_mbist``,
        ``_tap``
      - Constraints, one file a mode
-     - Both corners, one mode each
+     - Every corner, one mode each
    * - ``yotei_dmap.v``
-     - Netlist without supply pins
+     - Netlist without supply pins, ports as buses (``input [127:0]
+       rx_data``)
      - Every mode
    * - ``yotei_dmap.spef``
      - Parasitics extracted from the routed database
-     - Both corners, because the kit has one set of extraction rules
+     - Every corner, because the kit has one set of extraction rules
    * - ``yotei_dmap.scan_chains``
      - The sixteen scan chains, one a line: index, ``scan_in`` and
        ``scan_out`` port, then the flops and lockup latches in shift order
      - ``shift``
-   * - ``yotei_dmap.icl``
-     - IEEE 1687 description of the TAP, the two SIBs and the BIST test data
-       registers (:doc:`test`, section ICL and PDL)
-     - ``tap``
-   * - ``mbist.pdl``
-     - PDL program that runs March C- on all twelve SRAMs and reads back
-       every pass bit
+   * - ``yotei_dmap.icl``, ``mbist.pdl``
+     - IEEE 1687 description of the TAP and the network, and the program
+       that runs memory BIST (:doc:`test`, section ICL and PDL)
      - ``tap``, core clock running
+   * - ``MANIFEST``
+     - Every view with what made it, the commit of the checkout and the
+       final stage's run, named by its ``inputs.sha256``
+     -
 
-Setup is timed at the slow corner and hold at the fast corner. The modes are
-those of the Specification, section Clocks, resets and modes, and the ports
-with their external delays are listed in the Interface document, section
-Ports.
-
-Note that the SRAMs have only a typical timing view, which both corners
-read. Every figure of the timing models, and every path through an SRAM that
-is timed with the constraints, rests on that view and is an estimate until
+Setup is timed at the slow corner and hold at the fast corner. Note that
+the SRAMs have only a typical timing view, which every corner reads. Every
+path through an SRAM therefore rests on that view and is an estimate until
 the macros have corner views of their own.
 
-The netlist declares the ports as the RTL does, as buses (``input
-[127:0] rx_data``).
+``make check-handoff`` reads the views back in a fresh OpenROAD session as the
+chip would: the kit's technology LEF, the abstract, the three timing models
+and a wrapper that instantiates ``yotei_dmap`` once with the netlist's ports.
+It passes when the pin names, directions and bus ranges agree in the netlist,
+the abstract, every model and the linked instance, and when the abstract
+shows the outline, the pin sides and layers, the obstructions and the supply
+pins described below. ``make check-handoff-bad`` removes ``rx_data[5]`` from a
+copy of the abstract and passes only when the check reports that pin. On the
+earlier run's views the check found 557 signal bits in agreement.
+
+Pins
+----
+
+Every signal pin is 0.2 um deep from the edge. The pin positions below are
+those of the earlier run's abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 34 48
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position along the edge (um)
+   * - West
+     - M4
+     - ``rx_data[127:0]``, ``rx_valid``, ``rx_sof``, ``rx_ready``
+       (131 pins)
+     - ``rx_data`` from y 199.3 (bit 0) down to y 1.8 (bit 127), then
+       ``rx_valid``, ``rx_sof`` and ``rx_ready`` at y 200.8, 202.4 and 204.0
+   * - East
+     - M4
+     - ``tx_lane0_data`` to ``tx_lane3_data``, ``tx_lane_valid[3:0]``,
+       ``freq_word[31:0]``, ``freq_update`` (301 pins)
+     - Lane 0 at y 156.1 to 196.9, lane 1 at 107.0 to 147.7, lane 2 at 57.6
+       to 98.3, lane 3 at 8.1 to 48.9, each with its valid bit above it, and
+       the frequency word at 99.4 to 106.5 between lanes 1 and 2
+   * - South
+     - M5
+     - APB, TAP, scan, ``clk``, ``rst_n``, ``test_mode`` (125 pins)
+     - ``pclk`` and ``presetn`` at x 2.7 and 3.3, the APB signals from x 4.0
+       to 66.3, ``clk`` at 68.1, ``rst_n`` at 69.1, then ``test_mode``,
+       ``scan_en``, ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo`` and
+       ``tdo_en`` from x 77.4 to 134.8 about 8.2 um apart. ``scan_in`` and
+       ``scan_out`` are spread from x 1.3 to 132.1.
+
+Each port is timed from or to one register of the block, and its external
+delay is the part of the period left to the logic outside, counted from the
+clock edge at the block's registers (:doc:`interface`, section Ports). No
+output has logic between its flop and the pin. The block's constraints
+assume a BUFx2_ASAP7_75t_L driving each input and a load of 4 fF on each
+output. The timing models leave the driver out and table their arcs over the
+load, so the chip times its own drivers and loads with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 14 22
+
+   * - Ports
+     - Register in the final netlist
+     - Clock
+     - External delay
+   * - ``rx_data``, ``rx_sof``
+     - ``in_data[*]_reg``, ``in_sof_reg``
+     - ``clk`` rising
+     - 612 ps in
+   * - ``rx_valid``
+     - ``in_valid_reg``, through an AND with ``rx_ready``
+     - ``clk`` rising
+     - 612 ps in
+   * - ``rx_ready``
+     - ``rx_ready_reg``
+     - ``clk`` rising
+     - 612 ps out
+   * - ``tx_laneN_data``
+     - ``u_egress_buf.g_lane[N].out_stage[*]_reg``
+     - ``clk`` rising
+     - 420 ps out
+   * - ``tx_lane_valid``
+     - ``tx_lane_valid[*]_reg``
+     - ``clk`` rising
+     - 420 ps out
+   * - ``freq_word``, ``freq_update``
+     - ``freq_word[*]_reg``, ``freq_update_reg``
+     - ``clk`` rising
+     - 470 ps out
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - The APB slave's state and request registers in ``u_apb_regs``
+     - ``pclk`` rising
+     - 4.5 ns in
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_prdata[*]_reg``, ``apb_pready_reg``, ``apb_pslverr_reg``
+     - ``pclk`` rising
+     - 4.5 ns out
+   * - ``tms``, ``tdi``
+     - TAP controller and the shift stages of the TAP and the network
+     - ``tck`` rising
+     - 8 ns in
+   * - ``tdo``, ``tdo_en``
+     - ``tdo_reg``, ``tdo_en_reg``
+     - ``tck`` falling
+     - 8 ns out
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - First and last flop of chain ``i``, the last meant to be a ``clk``
+       flop (see Open items)
+     - ``clk`` rising
+     - 4 ns of 10 ns in ``shift``, 376.4 ps at speed
+   * - ``rst_n``, ``presetn``, ``trst_n``, ``test_mode``, ``scan_en``
+     - See Resets and Modes and straps
+     -
+     -
+
+The deframer interface leaves about 300 ps inside the block at each end, so
+the deframer must drive ``rx_data`` straight from its flops and may use
+``rx_ready`` combinationally only within its 612 ps (:doc:`spec`, section
+Sizes and margins).
 
 Abstract
 --------
 
-The abstract is as large as the die. The signal pins lie on M4 along the
-west and east edges and on M5 along the south edge, each 0.2 um deep from
-the edge. VDD and VSS are pins made of the M8 and M9 straps of the block's
-mesh (1.6 um wide at an 8 um pitch), so the chip's mesh connects on those
-straps, and M8 and M9 are free between them. M1 to M7 are obstructed over the
-whole block, so a chip route reaches a signal pin from outside the block on
-the pin's own layer.
+The abstract is as large as the die, with its origin at the die's lower left
+corner. M1 to M7 are obstructed over the whole block, so a chip route reaches
+a signal pin from outside the block on the pin's own layer. VDD and VSS are
+pins made of the M8 and M9 straps of the block's mesh (1.6 um wide at an 8 um
+pitch), so the chip's mesh connects on those straps, and M8 and M9 are free
+between them.
 
-Timing models
--------------
+Clocks
+------
 
-Each Liberty model describes the block in ``func`` mode at one corner. The
-clock trees are propagated, so the arcs from ``clk``, ``pclk`` and ``tck``
-include the block's own insertion delay, and each clock port also carries
-its shortest and longest insertion delay as clock tree arcs. The models
-leave out the input drivers, which the chip supplies, and the derates of
-the block's constraints. The chip's own on-chip variation therefore applies
-to them, and the 10% derate that the constraints put on the SRAMs is not in
-them.
+The three clocks are asynchronous to each other in functional operation, and
+the block generates no clock of its own. In ``shift`` the tester drives
+``clk`` and ``pclk`` in phase at 10 ns.
 
-The test modes have no model. The chip team times them on the netlist with
-the parasitics and that mode's constraints.
+.. list-table::
+   :header-rows: 1
 
-Constraints
+   * - Clock
+     - Period
+     - Uncertainty in the constraints
+   * - ``clk``
+     - 941 ps, 10 ns in ``shift``
+     - 28 ps setup, 8 ps hold
+   * - ``pclk``
+     - 10 ns
+     - 28 ps setup, 8 ps hold
+   * - ``tck``
+     - 20 ns
+     - 28 ps setup, 8 ps hold
+
+The clock trees are propagated in every view. The timing models therefore
+carry the block's own insertion delay in every arc from a clock, and each
+clock pin also carries its shortest and longest insertion delay as clock tree
+arcs, which the chip's clock budget needs. The table gives them for the
+rising edge. The SRAM clock pins are hung on the ``clk`` tree early on
+purpose, to help hold into the SRAMs, and delay cells at the ``pclk`` root
+bring its mean insertion level with that of ``clk`` (:doc:`spec`, section
+Clock tree). ``tck`` also drives falling-edge flops (``tdo``, ``tdo_en`` and
+the update stages), whose arcs are in the models too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, earlier run (ps)
+     - Insertion, signed-off run (ps)
+   * - ``clk``
+     - SS
+     - 257.0 to 402.2
+     - |clk_ss|
+   * - ``clk``
+     - TT
+     - 195.9 to 296.5
+     - |clk_tt|
+   * - ``clk``
+     - FF
+     - 160.9 to 239.4
+     - |clk_ff|
+   * - ``pclk``
+     - SS
+     - 374.4 to 389.0
+     - |pclk_ss|
+   * - ``pclk``
+     - TT
+     - 277.1 to 288.7
+     - |pclk_tt|
+   * - ``pclk``
+     - FF
+     - 220.0 to 229.6
+     - |pclk_ff|
+   * - ``tck``
+     - SS
+     - 121.4 to 139.7
+     - |tck_ss|
+   * - ``tck``
+     - TT
+     - 91.3 to 106.5
+     - |tck_tt|
+   * - ``tck``
+     - FF
+     - 74.3 to 88.0
+     - |tck_ff|
+
+The earlier run's figures are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the three models written from its final
+database. The port budgets count from the mean arrival at the ``clk`` flops,
+so the deframer's and the client PHY's registers must be clocked in step with
+that arrival, which is the arrival at the block's ``clk`` pin plus the mean
+latency below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean ``clk`` latency of the flops, earlier run (ps)
+     - Signed-off run (ps)
+   * - SS
+     - 395.9, from its clock tree stage, before routing
+     - |latency_ss|
+   * - TT
+     - not recorded
+     - |latency_tt|
+   * - FF
+     - not recorded
+     - |latency_ff|
+
+Each timing model describes the block in ``func`` mode at one corner. The
+models leave out the input drivers, which the chip supplies, and the derates
+of the block's constraints, so the chip's own on-chip variation applies to
+them and the 10% derate on the SRAMs is not in them. The TT model is written
+from the kit's TT cell libraries, which the closing stages of the flow do not
+read, with the SRAMs' typical view. The test modes have no model, and the
+chip times them on the netlist with the parasitics and that mode's
+constraints.
+
+Each SDC holds one mode's clocks, uncertainties, port delays, drivers, loads,
+exceptions, case analysis and derates, as read on the final database with the
+trees built. Every port delay names, with ``-reference_pin``, the clock pin of
+a register close to the mean arrival. The files need only the kit's
+libraries, and the SRAM derates name the kit's SRAM libraries
+(``fakeram7_64x256`` and ``fakeram7_256x34``).
+
+Resets
+------
+
+Each reset acts on its own domain, and the three need no order between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Reset
+     - Domain
+     - Use at the chip
+   * - ``rst_n``
+     - ``clk``
+     - Asserts asynchronously and releases through a synchronizer in each
+       domain that it reaches. ``rx_ready`` falls before the datapath resets
+       and rises only after it leaves reset. It also clears the TDR write
+       bits, so it stops a BIST run and must stay high for the whole BIST
+       program.
+   * - ``presetn``
+     - ``pclk``
+     - Resets the APB side only. The core keeps its registers and the
+       datapath keeps running.
+   * - ``trst_n``
+     - ``tck``
+     - Resets the TAP and the network asynchronously, which also stops a
+       BIST run. It is optional at the chip, because five ``tck`` cycles with
+       ``tms`` high have the same effect.
+
+The edge counts after a reset port changes, and what happens to an APB access
+in flight, are given in :doc:`interface`, section Resets. At power-up we hold
+``rst_n`` and ``presetn`` low while ``clk`` and ``pclk`` run, and either hold
+``trst_n`` low or clock ``tck`` five times with ``tms`` high before the first
+scan. A pulse of any width is caught, so a reset from the chip's reset
+controller needs no stretching. In scan test (``test_mode`` high) the
+synchronizers are bypassed and the tester drives ``rst_n`` and ``presetn``
+straight to the flops.
+
+Modes and straps
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - How it is entered
+     - ``clk``
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation
+     - 941 ps
+   * - ``shift``
+     - 1
+     - 1
+     - Scan test, chains shifting
+     - 10 ns, in phase with ``pclk``
+   * - ``capture``
+     - 1
+     - 0
+     - Scan test, capture pulse
+     - 941 ps
+   * - ``mbist``
+     - 0
+     - 0
+     - ``ENABLE`` set in a BIST TDR through the TAP
+     - 941 ps
+   * - ``tap``
+     - 0
+     - 0
+     - TAP access in functional operation
+     - 941 ps
+
+``test_mode`` is a static strap and must be tied low in the chip's functional
+mode, because it bypasses the reset synchronizers. ``scan_en`` must be low
+outside shift, because it is also the test enable of every clock gate. While
+memory BIST is enabled, ``rx_ready`` and every ``tx_lane_valid`` are low and
+the frequency word holds, so the deframer and the client PHY need no mode of
+their own.
+
+Power
+-----
+
+The grid has rails on M1 and M2, straps on M5 (0.12 um at 5.4 um), M6
+(0.288 um at 5.4 um) and M7 (0.544 um at 10.8 um), and the top mesh on M8 and
+M9 (1.6 um at 8 um). The SRAMs' M4 supply pins are reached by M5 straps over
+each macro.
+
+Sign-off reads the drop with twelve bumps of 16 um on a 50 um pitch over the
+block, VDD and VSS in a checkerboard, each bump fed into the M9 straps of its
+own net under its pad. The chip must place its bumps, or connections of the
+same strength, at these positions for the block's figures to hold. The
+centres are in um from the block's origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - y \\ x
+     - 25
+     - 75
+     - 125
+   * - 175
+     - VSS
+     - VDD
+     - VSS
+   * - 125
+     - VDD
+     - VSS
+     - VDD
+   * - 75
+     - VSS
+     - VDD
+     - VSS
+   * - 25
+     - VDD
+     - VSS
+     - VDD
+
+The specification allows 3% of static drop per rail at 1.25 times the power
+of the sustained full-rate workload. The block's drop is read from the bump
+feed points to the cells, and the chip's drop up to the bumps adds to it. The
+block's sign-off limit is 2.4% at the workload's power, which is the whole 3%
+at 1.25 times it. What the block does not use is the chip's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Earlier run
+     - Signed-off run
+   * - Workload power
+     - 26.87 mW
+     - |power_workload|
+   * - Block drop at the workload's power, VDD and VSS
+     - 1.64%, 1.55%
+     - |drop_vdd|, |drop_vss|
+   * - Block drop at 1.25 times that power
+     - 2.05%, 1.94%
+     - 1.25 times the above
+   * - Left to the chip at 1.25 times that power
+     - 0.95%, 1.06%
+     - 3% less the above
+
+The drop scales linearly with the current, which gives the last two rows. The
+power figure comes from sign-off's power check on the bench's sustained
+workload with the final netlist and its parasitics. Of the 26.87 mW, the
+twelve SRAMs count 11.33 mW against the 9.6 mW that the specification gives
+them (1.2 mW per 64x256 and 0.6 mW per 256x34), because the run-time Liberty
+copies of that run still held the SRAM leakage. The earlier run's power and
+drop are therefore slightly high.
+
+Test access
 -----------
 
-Each SDC holds one mode's clocks, uncertainties, port delays, drivers,
-loads, exceptions, case analysis and derates, as read on the final database
-with the clock trees built. The port budgets count from the clock at the
-block's registers, so every port delay names, with ``-reference_pin``, the
-clock pin of a register close to the mean clock arrival. The files need
-nothing but the kit's libraries, and the SRAM derates name the kit's SRAM
-libraries (``fakeram7_64x256`` and ``fakeram7_256x34``).
+The block has its own IEEE 1149.1 TAP with a 4-bit instruction register. The
+definition of the instructions, the network and the BIST program is in
+:doc:`test`, and the chip's IEEE 1687 tool reads the same from the ICL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Instruction
+     - Register between ``tdi`` and ``tdo``
+   * - 0010
+     - ``IDCODE``, loaded by Test-Logic-Reset
+     - Identification, 32 bits, captures 0x17D3A001
+   * - 1000
+     - ``IJTAG_ACCESS``
+     - The IEEE 1687 network
+   * - 1111, and every opcode not listed above
+     - ``BYPASS``, ``EXTEST``, ``SAMPLE/PRELOAD`` and the rest
+     - Bypass, 1 bit
+
+The manufacturer field of the IDCODE (bits 11 to 1) is 0x000, a placeholder
+for the chip's own JEDEC code. The block has no boundary register, because
+its ports are not chip pins.
+
+Behind ``IJTAG_ACCESS`` sit two SIBs, each opening the TDR of one March C-
+controller: ingress (four 64x256 macros) nearest ``tdi``, egress (eight
+256x34 macros) nearest ``tdo``. The path is 2 bits with both SIBs closed and
+20 bits with both open. For chip integration the ICL module ``yotei_dmap`` is
+instantiated in the chip's ICL where the block's TAP pins are connected, and
+the chip's tool retargets ``mbist.pdl`` to the chip pins.
+
+The BIST program runs both controllers at once and reads every macro's pass
+or fail bit through the network. It needs the core clock running and
+``rst_n`` high throughout. ``mbist.pdl`` waits 200 ``tck`` cycles before it
+reads the result, which assumes ``tck`` at 20 ns and ``clk`` at 941 ps, so a
+faster ``tck`` or a slower ``clk`` needs a larger count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation from the TAP pins of the earlier run's final netlist
+     - Result
+   * - Memory BIST (run record *Final-netlist memory BIST*)
+     - All twelve macros pass in 7,123 core cycles against the
+       specification's 50,000. With one read bit of
+       ``u_egress_buf.u_lane1_hi`` stuck at 1, only that macro fails.
+   * - TAP (run record *Final-netlist TAP*)
+     - All seven items pass in 1,388 ``tck`` cycles: IDCODE, bypass on 14
+       opcodes, the IR capture value 0001, both SIBs opened and closed alone
+       and together with the write bits read back, Test-Logic-Reset by
+       ``trst_n`` and by five TMS ones (IDCODE reloaded, SIBs closed, write
+       bits clear), and ``tdo`` and ``tdo_en`` changing only after falling
+       edges of ``tck``.
+
+Every ``clk`` and ``pclk`` flop is a scan flop in one of sixteen chains from
+``scan_in[i]`` to ``scan_out[i]``. Each chain takes its ``pclk`` flops first
+and its ``clk`` flops last, with a DLLx1 lockup latch where it passes from one
+to the other. In the earlier run's chain file the chains hold 433 or 434
+flops, 6,941 in all, and chains 0 to 9 have one lockup latch each. The TAP,
+the network and the reset synchronizers are not in the chains. The chain file
+of the hand-off is the one to use, because the chains are stitched again in
+every run.
+
+Open items
+----------
+
+These stand open for integration. Each miss of sign-off or of our own checks
+also stands in the sign-off pending list with its figure.
+
+* The block is not signed off. The figures and simulation results in this
+  document are the earlier run's until the signed-off run replaces them.
+* Setup at SS misses by up to 38.9 ps in ``mbist`` and ``tap`` and 24.6 ps
+  in ``func`` and ``capture``. Hold misses by 34.6 ps in ``shift`` and by
+  0.8 ps at FF in the other modes.
+* In the earlier run 318 output ports were driven straight from their flops
+  with no buffer, and 9 pins exceeded 320 ps of slew. Placement now buffers
+  every output, but no whole run has used that yet.
+* Port registers in ``capture`` reached 51.9 ps from the mean against
+  47.05 ps, and two BIST status flops see a clock slew of 66.5 ps at TT
+  against 60 ps.
+* In the earlier run chain 9 ended on a ``pclk`` flop that drove
+  ``scan_out[9]``, which is timed on ``clk``. Chains now end on ``clk``
+  flops, not yet through a whole run.
+* The SRAMs have a typical timing view only and are empty in the GDS, so
+  every SRAM timing figure is an estimate and the chip's DRC and LVS see the
+  macros as black boxes.
+* The chip's share of the drop is what the block leaves of the 3%. The
+  block's sign-off limit alone would allow it all, so the split must be
+  agreed on the signed-off figures.
+* The earlier run's macro power was 11.33 mW against 9.6 mW, because the
+  run-time Liberty copies kept the SRAM leakage. The copies are fixed, not
+  yet through a whole run.
+* The IDCODE manufacturer field is a placeholder.
+* The ICL and PDL are checked by our own replay on the netlist, not yet by
+  an IEEE 1687 tool.
+* Sign-off's ``rtl`` check reads nearly every register of the final netlist
+  as different from the RTL, while equivalence and the bench on the netlist
+  pass. No check of our own stands in for it yet.
+* In the current flow the SRAM clock pins at the north edge land up to 31 ps
+  after the flop mean instead of 60 ps before it, and its clock tree stage
+  needs 5,493 hold buffers. The rest of that flow has not run, so its
+  timing is not known yet.
+
+The open items that do not reach the chip, such as the surviving mutants,
+are listed in the project's README.
+
+Figures still to come
+---------------------
+
+The marked figures are read from the signed-off run as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placeholder
+     - Figure
+     - Source in the signed-off run
+   * - ``clk_ss``, ``clk_tt``, ``clk_ff``
+     - Insertion delay of ``clk``, shortest to longest
+     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of pin ``clk``,
+       rising, in ``yotei_dmap_SS.lib``, ``_TT`` and ``_FF`` of the
+       hand-off
+   * - ``pclk_ss``, ``pclk_tt``, ``pclk_ff``
+     - The same for ``pclk``
+     - The same arcs of pin ``pclk``
+   * - ``tck_ss``, ``tck_tt``, ``tck_ff``
+     - The same for ``tck``
+     - The same arcs of pin ``tck``, positive unate
+   * - ``latency_ss``, ``latency_tt``, ``latency_ff``
+     - Mean ``clk`` latency of the flops at each corner
+     - Sign-off's ``clock_latency_ns`` figure in
+       ``build/signoff/yotei_dmap/report.json``
+   * - ``power_workload``
+     - Power on the sustained workload
+     - Sign-off's ``power`` check, ``build/signoff/yotei_dmap/report.json``
+   * - ``drop_vdd``, ``drop_vss``
+     - Static drop on each rail at that power
+     - Sign-off's ``ir`` check, the same report
+
+The BIST and TAP results are written again from the signed-off run's final
+netlist with ``make record-results`` after ``check-bist``,
+``check-bist-stuck`` and ``check-tap`` have run on it.
+
+.. |clk_ss| replace:: *to come*
+.. |clk_tt| replace:: *to come*
+.. |clk_ff| replace:: *to come*
+.. |pclk_ss| replace:: *to come*
+.. |pclk_tt| replace:: *to come*
+.. |pclk_ff| replace:: *to come*
+.. |tck_ss| replace:: *to come*
+.. |tck_tt| replace:: *to come*
+.. |tck_ff| replace:: *to come*
+.. |latency_ss| replace:: *to come*
+.. |latency_tt| replace:: *to come*
+.. |latency_ff| replace:: *to come*
+.. |power_workload| replace:: *to come*
+.. |drop_vdd| replace:: *to come*
+.. |drop_vss| replace:: *to come*
 
 Rebuilding
 ----------
@@ -106,12 +630,13 @@ Rebuilding
 The views are rebuilt with::
 
     make handoff
+    make check-handoff
 
-which first brings the final stage up to date. Like every stage, the
-hand-off runs again only when the contents of its inputs change: the final
-database, layout, netlist, parasitics and scan chains, the flow scripts and
-the constraints. Each timing model is written in an OpenROAD session that
-holds only its own corner's libraries, because with both corners loaded the
+The first brings the final stage up to date. Like every stage, the hand-off
+runs again only when the contents of its inputs change: the final database,
+layout, netlist, parasitics and scan chains, the flow scripts and the
+constraints. Each timing model is written in an OpenROAD session that holds
+only its own corner's libraries, because with several corners loaded the
 fast model was given a clock-to-output as long as the slow one's. The
 constraints of each mode are written in a session of their own too, and the
 log of all of them is ``build/yotei_dmap/handoff/stage.log``.

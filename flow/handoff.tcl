@@ -7,20 +7,47 @@ set database $source_dir/$design.odb
 set spef $source_dir/$design.spef
 file mkdir $out_dir
 
+# The chip also gets a typical model for its power and clock budgets. The
+# closing stages read no typical views, so the cells' TT libraries are taken
+# from the kit here, and the SRAMs keep their one typical view.
+set model_corners [concat $corners {typical TT}]
+
+proc kit_typical_libs {} {
+  global platform_dir vt_flavors lib_dir macro_masters
+  set libs {}
+  foreach vt $vt_flavors {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      set found [lsort [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]]
+      if {![llength $found]} {
+        error "handoff: no TT view of $group $vt in $platform_dir/lib/NLDM"
+      }
+      lappend libs [lindex $found 0]
+    }
+  }
+  foreach master $macro_masters {
+    lappend libs $lib_dir/$master.lib
+  }
+  return $libs
+}
+
 # Timing model of one corner in func mode. Only that corner's views are
 # loaded, because with both loaded the fast model took the slow corner's
 # clock-to-output. The input driver is left out of the constraints, because
 # write_timing_model adds the clock port's driver to every arc.
 if {[info exists ::env(HANDOFF_CORNER)]} {
   set corner $::env(HANDOFF_CORNER)
-  set corner_libs [dict create $corner [dict get $corner_libs $corner]]
+  if {$corner eq "typical"} {
+    set corner_libs [dict create $corner [kit_typical_libs]]
+  } else {
+    set corner_libs [dict create $corner [dict get $corner_libs $corner]]
+  }
   read_corner_views
   read_db $database
   read_spef -corner $corner $spef
   set ::clock_tree_built 1
   set ::timing_model_view 1
   read_mode_sdc func
-  set suffix [dict get $corners $corner]
+  set suffix [dict get $model_corners $corner]
   set model_file $out_dir/${design}_$suffix.lib
   write_timing_model -library_name ${design}_$suffix -cell_name $design $model_file
 
@@ -120,14 +147,15 @@ if {[regsub {  OBS\n.*?\n  END\n} $text $obstructions text] != 1} {
 set handle [open $lef_file w]
 puts -nonewline $handle $text
 close $handle
-dict set manifest $design.lef \
-  "Abstract: signal pins on M4 and M5, VDD and VSS on the M8 and M9 straps, M1 to M7 obstructed over the die"
+dict set manifest $design.lef [list hand-off \
+  "Abstract: signal pins on M4 and M5, VDD and VSS on the M8 and M9 straps, M1 to M7 obstructed over the die"]
 
 # Timing models
-foreach {corner suffix} $corners {
+foreach {corner suffix} $model_corners {
   run_session HANDOFF_CORNER $corner
-  dict set manifest ${design}_$suffix.lib \
-    "Timing model in func mode at the $corner corner ($suffix), SRAMs from their typical view"
+  set cells [expr {$corner eq "typical" ? "cells from the kit's TT views" : "cells from the run-time views"}]
+  dict set manifest ${design}_$suffix.lib [list hand-off \
+    "Timing model in func mode at the $corner corner ($suffix), $cells, SRAMs from their typical view"]
 }
 
 # Constraints
@@ -140,8 +168,8 @@ set mode_names {
 }
 foreach mode {func shift capture mbist tap} {
   run_session HANDOFF_MODE $mode
-  dict set manifest ${design}_$mode.sdc \
-    "Constraints of [dict get $mode_names $mode], clocks propagated"
+  dict set manifest ${design}_$mode.sdc [list hand-off \
+    "Constraints of [dict get $mode_names $mode], clocks propagated"]
 }
 
 # Views of the final stage, copied by content, so that a linked source still
@@ -149,13 +177,13 @@ foreach mode {func shift capture mbist tap} {
 foreach {extension text} {
   gds "Layout, the SRAMs as empty cells"
   v "Netlist without supply pins"
-  spef "Parasitics extracted from the routed database, for both corners"
+  spef "Parasitics extracted from the routed database, for every corner"
   scan_chains "Scan chains, one a line: index, scan_in, scan_out, then the elements in order"
 } {
   set copy $out_dir/$design.$extension
   file delete $copy
   exec cp -L $source_dir/$design.$extension $copy
-  dict set manifest $design.$extension $text
+  dict set manifest $design.$extension [list final $text]
 }
 
 # Test access: the network's ICL and the BIST program's PDL
@@ -164,13 +192,34 @@ foreach {name text} {
   mbist.pdl "PDL program of the memory BIST run on all twelve SRAMs"
 } {
   file copy -force test/$name $out_dir/$name
-  dict set manifest $name $text
+  dict set manifest $name [list checkout $text]
 }
 
+# Provenance. The commit is the checkout's HEAD at hand-off time, marked
+# dirty when tracked files differ from it. The final stage's run is named by
+# the key that flow/stage.py keeps for it, which fixes the database.
+set commit [exec git rev-parse HEAD]
+if {[exec git status --porcelain --untracked-files=no] ne ""} {
+  append commit -dirty
+}
+set final_key none
+if {[file exists $source_dir/inputs.sha256]} {
+  set final_key [string trim [exec cat $source_dir/inputs.sha256]]
+}
+set makers [dict create \
+  hand-off "flow/handoff.tcl from the final database" \
+  final "final stage, copied" \
+  checkout "checkout, copied from test/"]
+
 set handle [open $out_dir/MANIFEST w]
-puts $handle "# Hand-off views of $design, written by flow/handoff.tcl from $database"
-dict for {name text} $manifest {
-  puts $handle [format "%-24s %s" $name $text]
+puts $handle "# Hand-off views of $design in $out_dir"
+puts $handle "# commit  $commit"
+puts $handle "# run     final stage in $source_dir, inputs.sha256 $final_key"
+puts $handle "# Each view: name, what made it, commit, run, contents"
+dict for {name entry} $manifest {
+  lassign $entry maker text
+  set run [expr {$maker eq "checkout" ? "checkout" : "final [string range $final_key 0 15]"}]
+  puts $handle [format "%-26s | %-40s | %s | %s | %s" $name [dict get $makers $maker] $commit $run $text]
 }
 close $handle
 puts [exec cat $out_dir/MANIFEST]

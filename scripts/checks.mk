@@ -13,9 +13,9 @@ CHECK_ON    := $(if $(NETLIST),--netlist $(NETLIST))
 
 .PHONY: checks check-xprop check-xprop-bad check-bist check-bist-stuck check-scan check-vt check-macros \
   check-bench-figures check-macro-power check-macro-power-bad check-assertions check-assertions-bad \
-  check-pdl check-pdl-bad
+  check-pdl check-pdl-bad check-tap check-tap-bad check-handoff check-handoff-bad record-results
 
-checks: check-xprop check-xprop-bad check-bist check-bist-stuck check-vt check-macros
+checks: check-xprop check-xprop-bad check-bist check-bist-stuck check-tap check-tap-bad check-vt check-macros
 
 $(CHECK_CELLS): scripts/sim/cell_models.py
 	$(PYTHON) scripts/sim/cell_models.py --out $@
@@ -44,6 +44,16 @@ check-pdl: $(CHECK_CELLS)
 check-pdl-bad: $(CHECK_CELLS)
 	$(PYTHON) scripts/sim/pdl_check.py $(CHECK_ON) --pdl tests/cases/pdl_fail_bit/mbist.pdl \
 	  --expect-mismatch "egress_tdr.FAIL[5]" --work $(CHECK_WORK)/pdl-bad
+
+# TAP and IJTAG network from the TAP pins, against the ICL
+check-tap: $(CHECK_CELLS)
+	$(PYTHON) scripts/sim/tap_check.py $(CHECK_ON) --work $(CHECK_WORK)/tap
+
+# Passes only when an IDCODE expected with a wrong manufacturer bit fails the
+# IDCODE read and both resets, and nothing else
+check-tap-bad: $(CHECK_CELLS)
+	$(PYTHON) scripts/sim/tap_check.py $(CHECK_ON) --idcode 17D3A003 \
+	  --expect-fail idcode,tms_reset,trst_reset --work $(CHECK_WORK)/tap-bad
 
 # Scan shift, on a stitched netlist only
 check-scan: $(CHECK_CELLS)
@@ -75,3 +85,26 @@ check-macro-power:
 # Passes only when the check rejects the figure of the kit's own Liberty
 check-macro-power-bad:
 	! $(PYTHON) scripts/sim/macro_power.py --report tests/cases/macro_power_stock_liberty/report.json
+
+# Run records of the final-netlist BIST and TAP results, written from the logs
+# of check-bist, check-bist-stuck and check-tap on NETLIST. RECORD_RUN names
+# the run that made the netlist, and EARLIER_RUN=1 marks it as an earlier one.
+record-results:
+	$(PYTHON) scripts/sim/result_record.py --netlist "$(NETLIST)" --work $(CHECK_WORK) --run "$(RECORD_RUN)" \
+	  $(if $(EARLIER_RUN),--earlier)
+
+# Hand-off views read back in a fresh session, as the chip team reads them
+HANDOFF_DIR ?= $(or $(BUILD_DIR),build/yotei_dmap)/handoff
+HANDOFF_CHECK := openroad -no_init -no_splash -exit -threads 2 flow/handoff_check.tcl
+
+check-handoff:
+	HANDOFF_DIR=$(HANDOFF_DIR) CHECK_DIR=$(CHECKS_DIR)/handoff $(HANDOFF_CHECK)
+
+# Passes only when the check reports the pin taken out of a copy of the abstract
+check-handoff-bad:
+	mkdir -p $(CHECKS_DIR)/handoff-bad
+	sed '/^  PIN rx_data\[5\]$$/,/^  END rx_data\[5\]$$/d' $(HANDOFF_DIR)/yotei_dmap.lef > $(CHECKS_DIR)/handoff-bad/yotei_dmap.lef
+	! cmp -s $(HANDOFF_DIR)/yotei_dmap.lef $(CHECKS_DIR)/handoff-bad/yotei_dmap.lef
+	! HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(CHECKS_DIR)/handoff-bad/yotei_dmap.lef CHECK_DIR=$(CHECKS_DIR)/handoff-bad \
+	  $(HANDOFF_CHECK) > $(CHECKS_DIR)/handoff-bad/check.log 2>&1
+	grep "FAIL pins: .*rx_data\[5\] missing from LEF" $(CHECKS_DIR)/handoff-bad/check.log
