@@ -123,9 +123,45 @@ set handle [open $report a]
 puts $handle $line
 close $handle
 
+# The router can stop on a pin that lost its access points beside a new
+# cell (DRT-1231), on a net that was not touched. That net loses its wires
+# too, and the routing starts again.
+proc route_touched {drc_file} {
+  global detail_route_iterations eco_route_attempts
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $detail_route_iterations -verbose 1} message]
+    set said [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $said]
+    if {![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "DRT-1231 on $pin, an instance that the database does not hold"
+      }
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: routing again after DRT-1231 on $pin"
+    }
+  }
+  error "detailed routing stopped on pins without access after $eco_route_attempts attempts"
+}
+
 if {$route} {
   global_route -end_incremental -congestion_report_file $out_dir/congestion_$mode.rpt
-  detailed_route -output_drc $out_dir/drc_$mode.rpt -droute_end_iter $detail_route_iterations -verbose 1
+  route_touched $out_dir/drc_$mode.rpt
   set violations [detailed_route_num_drvs]
   set handle [open $report a]
   puts $handle "eco $mode: $violations violations after detailed routing"
