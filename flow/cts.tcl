@@ -243,40 +243,121 @@ proc balance_feeds {groups mean tolerance choices} {
   return [list $moved $delays]
 }
 
+# Load pin of a clock net nearest a point, with its distance in um
+proc nearest_load {net x y} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  set best NULL
+  set best_distance Inf
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [$iterm getAvgXY] found load_x load_y
+    set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [list $best $best_distance]
+}
+
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} {
+    return NULL
+  }
+  return [$input getNet]
+}
+
+proc feed_candidates {iterm count} {
+  set nets {}
+  foreach net [tree_nets_near $iterm $count] {
+    for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+      if {$net ni $nets && [ungated_net $net]} {
+        lappend nets $net
+      }
+      set net [parent_net $net]
+    }
+  }
+  return $nets
+}
+
 # Clock gate groups first. The builder balances the gated branches against
 # the ungated tree only coarsely: the large decoder groups came out about
 # 40 ps early and the small pointer and counter groups about 50 ps late, and
-# every path between them then takes hold buffers or loses setup.
-if {$gate_group_hang} {
-  estimate_parasitics -placement
-  set mean [dict get [mean_latency clk] slow]
-  set groups {}
+# every path between them then takes hold buffers or loses setup. A gate's
+# clock pin moves to the nearby tree net, or a net up to two levels above
+# one, whose latency at its load nearest the gate, plus the wire to the gate,
+# brings the group's mean nearest the flop mean. The choice is made on the
+# timing before the moves, because timing every try again would take hours
+# at this size, and the wires are estimated again once at the end.
+proc gate_groups {} {
+  set block [ord::get_db_block]
   set members {}
   foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
     set iterm [sta::sta_to_db_pin $pin]
     set gate [$block findInst [clock_branch $iterm]]
     if {$gate eq "NULL" || [$gate findITerm GCLK] eq "NULL"} continue
     if {[clock_root [[$gate findITerm CLK] getNet]] ne "clk"} continue
-    set latency [pin_latency [get_full_name $pin] clk]
-    if {[dict exists $latency slow]} {
-      dict lappend groups [$gate findITerm CLK] [dict get $latency slow]
-      dict lappend members [$gate findITerm CLK] [get_full_name $pin]
-    }
+    dict lappend members [$gate findITerm CLK] [get_full_name $pin]
   }
-  set before {}
-  dict for {feed latencies} $groups {
-    lappend before [expr {([average $latencies] - $mean) * 1e12}]
-  }
-  lassign [balance_feeds $groups $mean $gate_group_tolerance $port_net_choices] moved delays
-  set mean [dict get [mean_latency clk] slow]
-  set after {}
+  return $members
+}
+
+proc group_offsets {members mean} {
+  set offsets {}
   dict for {feed pins} $members {
     set latencies [lmap pin $pins {dict get [pin_latency $pin clk] slow}]
-    lappend after [expr {([average $latencies] - $mean) * 1e12}]
+    dict set offsets $feed [expr {[average $latencies] - $mean}]
   }
-  set line [format "gate groups: %d, %d feeds moved, %d delay cells, means %.1f to %+.1f ps from the flop mean, before %.1f to %+.1f ps" \
-    [dict size $groups] $moved $delays [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
-    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before]]
+  return $offsets
+}
+
+if {$gate_group_hang} {
+  estimate_parasitics -placement
+  set members [gate_groups]
+  set mean [dict get [mean_latency clk] slow]
+  set before [dict values [group_offsets $members $mean]]
+  set moved 0
+  for {set pass 0} {$pass < $gate_group_passes} {incr pass} {
+    set moves {}
+    dict for {feed offset} [group_offsets $members $mean] {
+      if {abs($offset) <= $gate_group_tolerance} continue
+      set feed_name "[[$feed getInst] getName]/[[$feed getMTerm] getName]"
+      set target [expr {[dict get [pin_latency $feed_name clk] slow] - $offset}]
+      lassign [$feed getAvgXY] found x y
+      set best NULL
+      set best_error [expr {abs($offset)}]
+      foreach net [feed_candidates $feed $port_net_choices] {
+        if {[below $net [$feed getInst]] || $net eq [$feed getNet]} continue
+        lassign [nearest_load $net $x $y] load distance
+        if {$load eq "NULL"} continue
+        set guess [expr {[dict get [pin_latency $load clk] slow] + $distance * $sram_branch_wire_delay}]
+        if {abs($guess - $target) < $best_error} {
+          set best_error [expr {abs($guess - $target)}]
+          set best $net
+        }
+      }
+      if {$best ne "NULL"} {
+        lappend moves $feed $best
+      }
+    }
+    foreach {feed net} $moves {
+      $feed disconnect
+      $feed connect $net
+    }
+    incr moved [expr {[llength $moves] / 2}]
+    estimate_parasitics -placement
+    set mean [dict get [mean_latency clk] slow]
+  }
+  set after [dict values [group_offsets $members $mean]]
+  set line [format "gate groups: %d, %d moves in %d passes, means %.1f to %+.1f ps from the flop mean, before %.1f to %+.1f ps" \
+    [dict size $members] $moved $gate_group_passes \
+    [expr {[tcl::mathfunc::min {*}$after] * 1e12}] [expr {[tcl::mathfunc::max {*}$after] * 1e12}] \
+    [expr {[tcl::mathfunc::min {*}$before] * 1e12}] [expr {[tcl::mathfunc::max {*}$before] * 1e12}]]
   set handle [open $report a]
   puts $handle $line
   close $handle
@@ -335,48 +416,6 @@ if {$port_register_hang} {
 # the net's load pin nearest the macro, plus the branch buffer and the wire
 # to it, which saves estimating every net again for each try. Delay cells
 # after the buffer make up what is still early.
-# Load pin of a clock net nearest a point, with its distance in um
-proc nearest_load {net x y} {
-  set dbu [[ord::get_db_block] getDefUnits]
-  set best NULL
-  set best_distance Inf
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    lassign [$iterm getAvgXY] found load_x load_y
-    set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return [list $best $best_distance]
-}
-
-proc parent_net {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return NULL
-  }
-  set input [[$driver getInst] findITerm A]
-  if {$input eq "NULL"} {
-    return NULL
-  }
-  return [$input getNet]
-}
-
-proc feed_candidates {iterm count} {
-  set nets {}
-  foreach net [tree_nets_near $iterm $count] {
-    for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
-      if {$net ni $nets && [ungated_net $net]} {
-        lappend nets $net
-      }
-      set net [parent_net $net]
-    }
-  }
-  return $nets
-}
-
 if {$sram_clock_hang} {
   estimate_parasitics -placement
   set mean [dict get [mean_latency clk] slow]

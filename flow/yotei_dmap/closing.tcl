@@ -36,6 +36,7 @@ set clock_buffer_strong BUFx16f_ASAP7_75t_L
 set clock_slew_target 50e-12
 set gate_group_hang 1
 set gate_group_tolerance 15e-12
+set gate_group_passes 2
 set port_register_hang 1
 set port_inputs {rx_data rx_valid rx_sof}
 set port_resets {rst_n presetn}
