@@ -74,6 +74,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# A site of room on each side of every new or resized cell, because a cell
+# set against a routed flop took the access points of its scan input
+# (DRT-1231) in the first whole run with this stage
+set padded {}
+foreach inst $changed {
+  lappend padded {*}[get_cells -quiet [$inst getName]]
+}
+set_placement_padding -instances $padded -left $eco_padding_sites -right $eco_padding_sites
 global_connect
 detailed_placement
 foreach inst [$block getInsts] {

@@ -13,7 +13,8 @@ CHECK_ON    := $(if $(NETLIST),--netlist $(NETLIST))
 
 .PHONY: checks check-xprop check-xprop-bad check-bist check-bist-stuck check-scan check-vt check-macros \
   check-bench-figures check-macro-power check-macro-power-bad check-assertions check-assertions-bad \
-  check-pdl check-pdl-bad check-tap check-tap-bad check-handoff check-handoff-bad record-results
+  check-pdl check-pdl-bad check-tap check-tap-bad check-handoff check-handoff-bad record-results \
+  check-rtl-equiv check-rtl-equiv-bad
 
 checks: check-xprop check-xprop-bad check-bist check-bist-stuck check-tap check-tap-bad check-vt check-macros
 
@@ -108,3 +109,26 @@ check-handoff-bad:
 	! HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$(CHECKS_DIR)/handoff-bad/yotei_dmap.lef CHECK_DIR=$(CHECKS_DIR)/handoff-bad \
 	  $(HANDOFF_CHECK) > $(CHECKS_DIR)/handoff-bad/check.log 2>&1
 	grep "FAIL pins: .*rx_data\[5\] missing from LEF" $(CHECKS_DIR)/handoff-bad/check.log
+
+# RTL against the synthesized netlist, register by register with scan_en low.
+# It stands in for sign-off's rtl check, which pairs the QN-only flops with
+# their registers in the wrong polarity; it takes about an hour.
+RTL_EQUIV_NETLIST ?= $(or $(BUILD_DIR),build/yotei_dmap)/synth/yotei_dmap.v
+RTL_EQUIV := REGISTER_MAP=flow/yotei_dmap/rtl_equiv.map timeout 150m yosys -q -c scripts/rtl_equiv.tcl
+
+check-rtl-equiv:
+	mkdir -p $(CHECKS_DIR)/rtl_equiv
+	rm -f $(CHECKS_DIR)/rtl_equiv/status.rpt
+	NETLIST=$(RTL_EQUIV_NETLIST) OUT_DIR=$(CHECKS_DIR)/rtl_equiv $(RTL_EQUIV) -l $(CHECKS_DIR)/rtl_equiv/yosys.log
+	grep "Equivalence successfully proven" $(CHECKS_DIR)/rtl_equiv/status.rpt
+
+# Passes only when the check reports the register whose flop was given the
+# data input of its neighbour
+check-rtl-equiv-bad:
+	mkdir -p $(CHECKS_DIR)/rtl_equiv_bad
+	rm -f $(CHECKS_DIR)/rtl_equiv_bad/status.rpt
+	$(PYTHON) scripts/fixtures/swap_flop_input.py $(RTL_EQUIV_NETLIST) $(CHECKS_DIR)/rtl_equiv_bad/yotei_dmap.v \
+	  --flop "cfg_freq_center[0]_reg" --source "cfg_freq_center[1]_reg"
+	! NETLIST=$(CHECKS_DIR)/rtl_equiv_bad/yotei_dmap.v OUT_DIR=$(CHECKS_DIR)/rtl_equiv_bad $(RTL_EQUIV) \
+	  -l $(CHECKS_DIR)/rtl_equiv_bad/yosys.log
+	grep "Unproven.*cfg_freq_center\[0\]" $(CHECKS_DIR)/rtl_equiv_bad/status.rpt
