@@ -10,7 +10,23 @@ source flow/checks.tcl
 source flow/yotei_dmap/scan.tcl
 source flow/yotei_dmap/eco.tcl
 set mode $::env(MODE)
-load_closing_stage $::env(ECO_SOURCE) $mode
+
+# Parasitics extracted in a session of their own (flow/extract.tcl),
+# because extraction here would rewrite the wires that routing keeps. They
+# are read before the constraints, because the port delays refer to the
+# register nearest the mean clock arrival, and with the placement estimate
+# that register lay about 50 ps later than with the routed wires, which hid
+# the shift hold misses from the scan inputs that sign-off then found.
+read_corner_views
+read_db $build_dir/$::env(ECO_SOURCE)/$design.odb
+foreach corner [dict keys $corner_libs] {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+timing_setup $mode
+set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -signal -layer $signal_wire_layer
+routing_setup
 if {$mode ni $eco_strapped_modes} {
   free_test_straps
 }
@@ -18,12 +34,6 @@ set block [ord::get_db_block]
 set out_dir $build_dir/eco
 file mkdir $out_dir
 set report $out_dir/corners.rpt
-
-# Parasitics extracted in a session of their own (flow/extract.tcl),
-# because extraction here would rewrite the wires that routing keeps
-foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 report_corners "$mode before_eco" $report
 report_hold_classes "$mode before_eco" $report $eco_hold_margin
 
@@ -131,6 +141,52 @@ set handle [open $report a]
 puts $handle $line
 close $handle
 
+# New cells within a few microns of an instance move away from it: they get
+# more room and are legalized again with every other cell locked, and the
+# nets on them lose their wires.
+proc make_room {inst} {
+  global changed eco_room_um eco_room_sites
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set box [$inst getBBox]
+  set reach [expr {int($eco_room_um * $dbu)}]
+  set near {}
+  foreach cell $changed {
+    set other [$cell getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
+    if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
+    lappend near $cell
+  }
+  if {![llength $near]} {
+    return
+  }
+  set moved {}
+  foreach cell $near {
+    lappend moved {*}[get_cells -quiet [$cell getName]]
+  }
+  set_placement_padding -instances $moved -left $eco_room_sites -right $eco_room_sites
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] eq "PLACED" && $other ni $near} {
+      $other setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] eq "LOCKED" && ![[$other getMaster] isBlock]} {
+      $other setPlacementStatus PLACED
+    }
+  }
+  foreach cell $near {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "eco: [llength $near] new cells near [$inst getName] legalized again with more room"
+}
+
 # The router can stop on a pin that lost its access points beside a new
 # cell (DRT-1231), on a net that was not touched. That net loses its wires
 # too, and the routing starts again.
@@ -162,6 +218,7 @@ proc route_touched {drc_file} {
         odb::dbWire_destroy [$net getWire]
       }
       puts "eco: routing again after DRT-1231 on $pin"
+      make_room $inst
     }
   }
   error "detailed routing stopped on pins without access after $eco_route_attempts attempts"

@@ -4,9 +4,11 @@
 # only with the tester's clocks in phase
 set eco_strapped_modes {shift}
 set eco_setup_margin 5
-set eco_hold_margin 12
+set eco_hold_margin 5
 set eco_route_attempts 3
 set eco_padding_sites 1
+set eco_room_um 3
+set eco_room_sites 4
 
 proc eco_repair {mode} {
   global eco_setup_margin eco_hold_margin repair_utilization route_slew_margin
