@@ -7,12 +7,12 @@ and the frequency word on the east edge, and APB, TAP, scan, clocks and resets
 on the south edge. The block has its own power mesh on M8 and M9, fed from
 twelve bumps above it, and it uses M1 to M7 for its own routing.
 
-The block is not signed off yet. Unless a figure says otherwise it comes from
-the clean ``make signoff`` run on ee71b01 (run record *Clean make signoff*),
-called the earlier run below, or from the hand-off views written from that
-run's final database. Figures that the chip needs from the signed-off run are
-marked, and the section Figures still to come says where each one will be
-read.
+The block is not signed off yet. Figures of the column "earlier run" come
+from the clean ``make signoff`` run on ee71b01 (run record *Clean make
+signoff*). Newer figures come from the routed database of the first closure
+run on 3778e5e (run record *First closure run*), whose ECO stage did not
+finish, and from the views written from it. The section Where the figures
+come from says how each was read.
 
 Views
 -----
@@ -232,43 +232,43 @@ the update stages), whose arcs are in the models too.
    * - Clock
      - Corner
      - Insertion, earlier run (ps)
-     - Insertion, signed-off run (ps)
+     - Insertion, routed database of 3778e5e (ps)
    * - ``clk``
      - SS
      - 257.0 to 402.2
-     - |clk_ss|
+     - 242.1 to 392.3
    * - ``clk``
      - TT
      - 195.9 to 296.5
-     - |clk_tt|
+     - 183.8 to 300.2
    * - ``clk``
      - FF
      - 160.9 to 239.4
-     - |clk_ff|
+     - 150.4 to 248.3
    * - ``pclk``
      - SS
      - 374.4 to 389.0
-     - |pclk_ss|
+     - 350.4 to 371.8
    * - ``pclk``
      - TT
      - 277.1 to 288.7
-     - |pclk_tt|
+     - 259.4 to 274.7
    * - ``pclk``
      - FF
      - 220.0 to 229.6
-     - |pclk_ff|
+     - 206.1 to 218.2
    * - ``tck``
      - SS
      - 121.4 to 139.7
-     - |tck_ss|
+     - 118.9 to 138.1
    * - ``tck``
      - TT
      - 91.3 to 106.5
-     - |tck_tt|
+     - 89.6 to 104.5
    * - ``tck``
      - FF
      - 74.3 to 88.0
-     - |tck_ff|
+     - 73.1 to 85.5
 
 The earlier run's figures are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the three models written from its final
@@ -282,16 +282,16 @@ latency below.
 
    * - Corner
      - Mean ``clk`` latency of the flops, earlier run (ps)
-     - Signed-off run (ps)
+     - Routed database of 3778e5e (ps)
    * - SS
      - 395.9, from its clock tree stage, before routing
-     - |latency_ss|
+     - 376.7
    * - TT
      - not recorded
-     - |latency_tt|
+     - 277.5
    * - FF
      - not recorded
-     - |latency_ff|
+     - 222.6
 
 Each timing model describes the block in ``func`` mode at one corner. The
 models leave out the input drivers, which the chip supplies, and the derates
@@ -440,13 +440,13 @@ at 1.25 times it. What the block does not use is the chip's share.
 
    * - Figure
      - Earlier run
-     - Signed-off run
+     - Routed database of 3778e5e
    * - Workload power
      - 26.87 mW
-     - |power_workload|
+     - 25.5 mW
    * - Block drop at the workload's power, VDD and VSS
      - 1.64%, 1.55%
-     - |drop_vdd|, |drop_vss|
+     - 1.86%, 1.21%
    * - Block drop at 1.25 times that power
      - 2.05%, 1.94%
      - 1.25 times the above
@@ -460,7 +460,8 @@ workload with the final netlist and its parasitics. Of the 26.87 mW, the
 twelve SRAMs count 11.33 mW against the 9.6 mW that the specification gives
 them (1.2 mW per 64x256 and 0.6 mW per 256x34), because the run-time Liberty
 copies of that run still held the SRAM leakage. The earlier run's power and
-drop are therefore slightly high.
+drop are therefore slightly high. On the routed database of 3778e5e the
+SRAMs count 9.78 mW of the 25.5 mW.
 
 Test access
 -----------
@@ -505,7 +506,7 @@ faster ``tck`` or a slower ``clk`` needs a larger count.
 .. list-table::
    :header-rows: 1
 
-   * - Simulation from the TAP pins of the earlier run's final netlist
+   * - Simulation from the TAP pins of the final netlist of 3778e5e (routed database)
      - Result
    * - Memory BIST (run record *Final-netlist memory BIST*)
      - All twelve macros pass in 7,123 core cycles against the
@@ -522,8 +523,8 @@ faster ``tck`` or a slower ``clk`` needs a larger count.
 Every ``clk`` and ``pclk`` flop is a scan flop in one of sixteen chains from
 ``scan_in[i]`` to ``scan_out[i]``. Each chain takes its ``pclk`` flops first
 and its ``clk`` flops last, with a DLLx1 lockup latch where it passes from one
-to the other. In the earlier run's chain file the chains hold 433 or 434
-flops, 6,941 in all, and chains 0 to 9 have one lockup latch each. The TAP,
+to the other. In the chain file of 3778e5e the chains hold 444 or 445
+flops. The TAP,
 the network and the reset synchronizers are not in the chains. The chain file
 of the hand-off is the one to use, because the chains are stitched again in
 every run.
@@ -534,95 +535,47 @@ Open items
 These stand open for integration. Each miss of sign-off or of our own checks
 also stands in the sign-off pending list with its figure.
 
-* The block is not signed off. The figures and simulation results in this
-  document are the earlier run's until the signed-off run replaces them.
-* Setup at SS misses by up to 38.9 ps in ``mbist`` and ``tap`` and 24.6 ps
-  in ``func`` and ``capture``. Hold misses by 34.6 ps in ``shift`` and by
-  0.8 ps at FF in the other modes.
-* In the earlier run 318 output ports were driven straight from their flops
-  with no buffer, and 9 pins exceeded 320 ps of slew. Placement now buffers
-  every output, but no whole run has used that yet.
-* Port registers in ``capture`` reached 51.9 ps from the mean against
-  47.05 ps, and two BIST status flops see a clock slew of 66.5 ps at TT
-  against 60 ps.
-* In the earlier run chain 9 ended on a ``pclk`` flop that drove
-  ``scan_out[9]``, which is timed on ``clk``. Chains now end on ``clk``
-  flops, not yet through a whole run.
+* The block is not signed off. The figures in this document are those of
+  the routed database of 3778e5e, taken without the ECO stage, until a
+  signed-off run replaces them.
+* Hold misses by 58.0 ps at SS in ``shift`` from the scan inputs into the
+  ``pclk`` flops that start the chains, and by 4.5 ps at FF in the other
+  modes on one deframer input path. Setup is met in every mode.
+* Five BIST status flops see a clock slew of 71.1 ps at TT against 60 ps,
+  19 pins exceed 320 ps of slew at SS by up to 11 ps, and 12 input ports
+  (``rst_n`` and the ``scan_in`` ports) have no input buffer.
 * The SRAMs have a typical timing view only and are empty in the GDS, so
   every SRAM timing figure is an estimate and the chip's DRC and LVS see the
   macros as black boxes.
 * The chip's share of the drop is what the block leaves of the 3%. The
   block's sign-off limit alone would allow it all, so the split must be
-  agreed on the signed-off figures.
-* The earlier run's macro power was 11.33 mW against 9.6 mW, because the
-  run-time Liberty copies kept the SRAM leakage. The copies are fixed, not
-  yet through a whole run.
+  settled on the signed-off figures.
 * The IDCODE manufacturer field is a placeholder.
 * The ICL and PDL are checked by our own replay on the netlist, not yet by
   an IEEE 1687 tool.
-* Sign-off's ``rtl`` check reads nearly every register of the final netlist
-  as different from the RTL, while equivalence and the bench on the netlist
-  pass. No check of our own stands in for it yet.
-* In the current flow the SRAM clock pins at the north edge land up to 31 ps
-  after the flop mean instead of 60 ps before it, and its clock tree stage
-  needs 5,493 hold buffers. The rest of that flow has not run, so its
-  timing is not known yet.
+* Sign-off's ``rtl`` check reads nearly every register as different from
+  the RTL, because it pairs the QN-only flops with their registers in the
+  wrong polarity. Our own equivalence check of the synthesized netlist
+  against the RTL stands in and proves every point but ``u_tap.shifting``.
 
 The open items that do not reach the chip, such as the surviving mutants,
 are listed in the project's README.
 
-Figures still to come
----------------------
+Where the figures come from
+---------------------------
 
-The marked figures are read from the signed-off run as follows.
+The figures of the routed database of 3778e5e come from its final stage,
+taken on the route stage's database because the ECO stage of that run did not
+finish (``runs/closure_run.rst``). The insertion delays are the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rising, of the
+three models that ``flow/handoff.tcl`` wrote from it. The mean latencies,
+the workload power and the drop are sign-off's ``clock_arrival``, ``power``
+and ``ir`` figures of that database. They are to be read again from the
+database that closure signs off.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Placeholder
-     - Figure
-     - Source in the signed-off run
-   * - ``clk_ss``, ``clk_tt``, ``clk_ff``
-     - Insertion delay of ``clk``, shortest to longest
-     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of pin ``clk``,
-       rising, in ``yotei_dmap_SS.lib``, ``_TT`` and ``_FF`` of the
-       hand-off
-   * - ``pclk_ss``, ``pclk_tt``, ``pclk_ff``
-     - The same for ``pclk``
-     - The same arcs of pin ``pclk``
-   * - ``tck_ss``, ``tck_tt``, ``tck_ff``
-     - The same for ``tck``
-     - The same arcs of pin ``tck``, positive unate
-   * - ``latency_ss``, ``latency_tt``, ``latency_ff``
-     - Mean ``clk`` latency of the flops at each corner
-     - Sign-off's ``clock_latency_ns`` figure in
-       ``build/signoff/yotei_dmap/report.json``
-   * - ``power_workload``
-     - Power on the sustained workload
-     - Sign-off's ``power`` check, ``build/signoff/yotei_dmap/report.json``
-   * - ``drop_vdd``, ``drop_vss``
-     - Static drop on each rail at that power
-     - Sign-off's ``ir`` check, the same report
-
-The BIST and TAP results are written again from the signed-off run's final
-netlist with ``make record-results`` after ``check-bist``,
-``check-bist-stuck`` and ``check-tap`` have run on it.
-
-.. |clk_ss| replace:: *to come*
-.. |clk_tt| replace:: *to come*
-.. |clk_ff| replace:: *to come*
-.. |pclk_ss| replace:: *to come*
-.. |pclk_tt| replace:: *to come*
-.. |pclk_ff| replace:: *to come*
-.. |tck_ss| replace:: *to come*
-.. |tck_tt| replace:: *to come*
-.. |tck_ff| replace:: *to come*
-.. |latency_ss| replace:: *to come*
-.. |latency_tt| replace:: *to come*
-.. |latency_ff| replace:: *to come*
-.. |power_workload| replace:: *to come*
-.. |drop_vdd| replace:: *to come*
-.. |drop_vss| replace:: *to come*
+The BIST and TAP results are written from a final netlist with
+``make record-results`` after ``check-bist``, ``check-bist-stuck`` and
+``check-tap`` have run on it.
 
 Rebuilding
 ----------

@@ -110,3 +110,34 @@ record of each run is the file named in the first column.
      - 0 (router), 0 (deck)
      - 45,741
      - 6,347
+   * - :doc:`eco_stage`
+     - ECO trial on the routed database of ee71b01, ``tap`` mode, 4 threads
+     - ECO routing, stopped on DRT-1231 in the third iteration
+     - +6.9 (repair's own view)
+     - not measured
+     - not measured
+     - 0
+     - 698 after the second iteration
+     - 45,741 before the ECO
+     - not measured
+   * - :doc:`closure_run`
+     - ``make signoff THREADS=12`` on a clean clone of 3778e5e
+     - Routed (0 violations); ECO stopped on DRT-1231 three times
+     - not signed off with the ECO
+     - not signed off with the ECO
+     - not signed off with the ECO
+     - 0
+     - 0 (router)
+     - 44,854
+     - 6,349
+   * - :doc:`closure_run`, routed database
+     - As above, final stage on the route stage's database, sign-off in all
+       five modes, verdict FAIL (22 checks pass)
+     - Sign-off
+     - +1.6 (all four modes, SS)
+     - 0.0
+     - -58.0 (``shift``, SS), -4.5 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 44,854
+     - 6,349

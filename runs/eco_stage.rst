@@ -44,22 +44,32 @@ on 9 slew violations, mended 17 setup endpoints by resizing 9 cells (WNS from
 for a margin of 12 ps. That is 505 cells added or resized and 1,005 nets
 without wires. The other cells were locked while the new ones were legalized.
 
-What is still open
-------------------
+The first whole run with the stage
+----------------------------------
 
-The router works through the whole block in its first iteration even when
-only 1,005 nets lost their wires: pin access took 7:46 and each of the first
-two iterations over 33 minutes at 4 threads, about as long as the route
-stage's own. The third iteration stopped on two scan inputs without access
-points beside new hold buffers:
+The whole run of 3778e5e (:doc:`closure_run`) reached the stage with the
+routed database clean (0 violations). Its ``shift`` session mended 13 hold
+endpoints without routing, and its ``tap`` session inserted 11 slew buffers,
+resized one cell for setup and inserted 535 hold buffers at a margin of
+12 ps, of which 478 endpoints already passed. The router's first iteration
+left 1,759 violations and the second 678, and the third stopped on a scan
+input that the first trial had stopped on too:
 
 .. code-block:: text
 
    [ERROR DRT-1231] Pin u_egress_buf.g_lane\[2\].wr_stage\[36\]_reg/SI does not have access point
-   [ERROR DRT-1231] Pin u_egress_buf.g_lane\[0\].bypass_stage\[55\]_reg/SI does not have access point
 
-The stage therefore removes the wires of such a pin's net and routes again,
-up to three times. Because every routing pass costs a full detailed route,
-the stage repairs ``shift`` first without routing and then ``tap``, and
-routes once at the end. The first whole run with the stage is recorded in
-:doc:`release_signoff`; this trial did not reach a routed result.
+With the pin's net unrouted the router stopped on the same pin again, and
+with every new cell given a site of room on each side (91c4372) it did once
+more. Each attempt costs a full detailed route, about 30 minutes at 12
+threads, because the router works through the whole block in its first
+iteration even when about a thousand nets lost their wires.
+
+The routed database of that run was then signed off without the ECO
+(:doc:`closure_run`). It showed the stage's own reading of ``shift`` to be
+wrong: the session read the constraints before the SPEF, so the scan input
+delays referred to a register that lay about 50 ps later than with the
+routed wires, and the session saw +10 ps where sign-off saw -58 ps. The
+stage now reads the SPEF first, holds to a margin of 5 ps so that it touches
+only real misses, and gives the new cells near a blocked pin four sites of
+room before routing again (20fbae1).

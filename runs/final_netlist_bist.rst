@@ -7,8 +7,6 @@ and ``tck`` at 20 ns, once as it is (``make check-bist``) and once with read dat
 ``FAIL`` bit as read through the IJTAG network at the TAP. This record was written by
 ``scripts/sim/result_record.py`` from the two simulation logs.
 
-These results come from an earlier run's netlist, used while the final-netlist checks were being set
-up. They are to be written again from the signed-off run's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -18,13 +16,13 @@ up. They are to be written again from the signed-off run's netlist.
    * - Netlist
      - ``build/yotei_dmap/final/yotei_dmap.v``
    * - Run
-     - Final stage whose cell count and slack (45,741 cells, -38.9 ps) match the clean make signoff run on ee71b01
+     - routed database of the first closure run on 3778e5e, final stage without the ECO
    * - Stage key
-     - ``ce4842201b01332a931291cf00a2cec6a0273e69567c1ebba62c2908f0037450`` (``inputs.sha256`` of the stage folder)
+     - ``none`` (``inputs.sha256`` of the stage folder)
    * - Netlist SHA-256
-     - ``d1c6b134ea86115ba5d34524328d4fa28a5f85d23667af6ed8b89b4394855a7b``
+     - ``2624cb2802c04ce648ea0d424ab035c9c28b5ae1c0164e08d4e8d4e15f0c1659``
    * - Checkout
-     - ``8058ac48ae342fae044587117cf745e454cb7dff with uncommitted changes``
+     - ``91c4372154837ab39ef23367bbddca709267c65a with uncommitted changes``
 
 .. list-table::
    :header-rows: 1
