@@ -141,24 +141,22 @@ set handle [open $report a]
 puts $handle $line
 close $handle
 
-# New cells within a few microns of an instance move away from it: they get
-# more room and are legalized again with every other cell locked, and the
-# nets on them lose their wires.
+# An instance with a pin that the router cannot reach, and the new cells
+# within a few microns of it, get more room and are legalized again with
+# every other cell locked, and the nets on them lose their wires. Room
+# around the new cells alone did not help in the first whole run.
 proc make_room {inst} {
   global changed eco_room_um eco_room_sites
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set box [$inst getBBox]
   set reach [expr {int($eco_room_um * $dbu)}]
-  set near {}
+  set near [list $inst]
   foreach cell $changed {
     set other [$cell getBBox]
     if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
     if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
     lappend near $cell
-  }
-  if {![llength $near]} {
-    return
   }
   set moved {}
   foreach cell $near {

@@ -137,12 +137,13 @@ sides and layers, obstructions on M1 to M7, supplies on M8 and M9).
 
 ``make check-rtl-equiv`` on the synthesized netlist of the run proved 11,965
 of 11,966 points. ``u_tap.shifting`` stayed unproven, because the TAP's
-one-hot state flops carry only numbered output nets to match by. Its bad
-case, with ``cfg_freq_center[0]_reg`` given the data input of its neighbour,
-reported exactly that register as well:
+one-hot state flops carry only numbered output nets to match by:
 
 .. code-block:: text
 
    Of those cells 11965 are proven and 1 are unproven.
-   Unproven $equiv ... \u_tap.shifting_gold \u_tap.shifting_gate
-   Unproven $equiv ... \cfg_freq_center[0]_gold \cfg_freq_center[0]_gate
+   Unproven $equiv $auto$equiv_make.cc:295:find_same_wires$83420: \u_tap.shifting_gold \u_tap.shifting_gate
+
+Its bad case (``make check-rtl-equiv-bad``), with ``cfg_freq_center[0]_reg``
+given the data input of its neighbour, reported that register as unproven
+beside ``u_tap.shifting``, and so passed.
