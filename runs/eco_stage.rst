@@ -73,3 +73,9 @@ routed wires, and the session saw +10 ps where sign-off saw -58 ps. The
 stage now reads the SPEF first, holds to a margin of 5 ps so that it touches
 only real misses, and gives the new cells near a blocked pin four sites of
 room before routing again (20fbae1).
+
+Since room around the new cells did not help, 3c46b8b also moves the flop
+with the blocked pin and unroutes its nets before the next attempt. A trial
+of that change on the saved ``shift`` result of the run (``tap`` session
+alone, 7 threads) had not reached the router's third iteration when this
+record was written.
