@@ -47,6 +47,30 @@ placement estimate:
 The largest hold class before repair is now the scan inputs (1,700
 endpoints, down to -106.8 ps), then paths between clock branches (922).
 
+On the routed databases, as sign-off reads them at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ee71b01
+     - 3778e5e
+   * - Mean ``clk`` insertion at the flops
+     - 386.8 ps
+     - 376.7 ps
+   * - Clock skew
+     - 130.2 ps
+     - 106.1 ps
+   * - Port register skew from the mean
+     - 52.0 ps
+     - 37.7 ps
+   * - Clock slew at TT, worst sink
+     - 66.5 ps
+     - 71.1 ps
+   * - Clock tree power on the workload
+     - 4.36 mW
+     - 4.46 mW
+
 Route
 -----
 
