@@ -102,9 +102,11 @@ Open, each in `signoff/pending` where sign-off or an own check reports it:
   counter's saturation bit, which needs 2^32 events. The bench may not reach
   inside the design, so neither a look at the macro pins nor a force is
   open to it.
-- The BIST runs stopped by `trst_n` are swept for the egress controller
-  only; the ingress controller, which has the wrappers' register stage, is
-  not swept.
+- The bench sweeps BIST runs stopped by `trst_n` for the egress controller
+  only. A scratch sweep of the ingress controller on the current RTL, every
+  stop from 0 to 919 cycles after the update, left every `FAIL` bit clear
+  and showed `DONE` only from 901 cycles on, the run's length, but that
+  sweep is not part of the bench.
 - The RTL assertions fire from a random initial state before reset has
   acted, so `make check-assertions` runs from the zero state only.
 - The ICL and PDL are checked only by the project's own replay, not by an
