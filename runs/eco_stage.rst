@@ -77,5 +77,17 @@ room before routing again (20fbae1).
 Since room around the new cells did not help, 3c46b8b also moves the flop
 with the blocked pin and unroutes its nets before the next attempt. A trial
 of that change on the saved ``shift`` result of the run (``tap`` session
-alone, 7 threads) had not reached the router's third iteration when this
-record was written.
+alone, 7 threads) stopped on the same pin in the third iteration, moved the
+flop, and in the next attempt stopped on its neighbour in the row above:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_egress_buf.g_lane\[2\].wr_stage\[47\]_reg/SI does not have access point
+
+Both flops sit at about (116.3, 82.6) um in the 10 um channel between the
+lane 2 macros, among 24 cells within half a micron of the first one, nine of
+them hold buffers of the earlier stages. The route stage routed the same
+cells without a violation, so the blockage comes from the router's own
+rerouting in its third iteration rather than from the cells alone, and
+moving cells one at a time only shifts it. The cause is not found. A third
+attempt of the trial was still running when this record was written.
