@@ -85,8 +85,8 @@ flop, and in the next attempt stopped on its neighbour in the row above:
    [ERROR DRT-1231] Pin u_egress_buf.g_lane\[2\].wr_stage\[47\]_reg/SI does not have access point
 
 Both flops sit at about (116.3, 82.6) um in the 10 um channel between the
-lane 2 macros, among 24 cells within half a micron of the first one, nine of
-them hold buffers of the earlier stages. The route stage routed the same
+lane 2 macros, in a dense group of flops, two clock buffers and seven hold
+buffers of the earlier stages. The route stage routed the same
 cells without a violation, so the blockage comes from the router's own
 rerouting in its third iteration rather than from the cells alone, and
 moving cells one at a time only shifts it. The cause is not found. A third
