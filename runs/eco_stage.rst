@@ -89,5 +89,9 @@ lane 2 macros, in a dense group of flops, two clock buffers and seven hold
 buffers of the earlier stages. The route stage routed the same
 cells without a violation, so the blockage comes from the router's own
 rerouting in its third iteration rather than from the cells alone, and
-moving cells one at a time only shifts it. The cause is not found. A third
-attempt of the trial was still running when this record was written.
+moving cells one at a time only shifts it. The third attempt stopped on a
+pin elsewhere, the data input of ``u_egress_buf.g_lane\[0\].wr_stage\[12\]_reg``
+in the lane 0 channel, and the stage gave up after three attempts. So the
+stops are not tied to one spot: each routing pass of the ECO finds some pin
+in the dense egress channels that it cannot reach in its third iteration.
+The cause is not found, and the stage has not yet produced a database.
