@@ -78,7 +78,10 @@ route: hold
 # ECO on the routed database, one session a mode in this order: shift mends
 # the hold of the crossings that the tester clocks in phase, then tap mends
 # setup, slew and hold on the functional and scan paths and routes what both
-# sessions changed
+# sessions changed. When the router stops on pins without access in every
+# attempt (the last session exits with status 3), the stage passes the route
+# stage's database on unchanged, says so in its report, and the misses stay
+# for sign-off to show.
 ECO_MODES := shift tap
 
 eco: route
@@ -86,9 +89,13 @@ eco: route
 	  --outputs $(ECO_ODB) $(BUILD_DIR)/eco/$(DESIGN).scan_chains -- sh -c \
 	  'rm -f $(BUILD_DIR)/eco/corners.rpt && source=route && last=$(lastword $(ECO_MODES)) && \
 	   for mode in $(ECO_MODES); do \
-	     EXTRACT_SOURCE=$$source EXTRACT_SPEF=$(BUILD_DIR)/eco/$$mode.spef $(OPENROAD) flow/extract.tcl && \
+	     EXTRACT_SOURCE=$$source EXTRACT_SPEF=$(BUILD_DIR)/eco/$$mode.spef $(OPENROAD) flow/extract.tcl || exit 1; \
 	     MODE=$$mode ECO_SOURCE=$$source ECO_SPEF=$(BUILD_DIR)/eco/$$mode.spef ECO_ROUTE=$$([ $$mode = $$last ] && echo 1 || echo 0) \
-	       $(OPENROAD) flow/eco.tcl || exit 1; \
+	       $(OPENROAD) flow/eco.tcl; status=$$?; \
+	     if [ $$status = 3 ] && [ $$mode = $$last ]; then \
+	       cp $(ROUTE_ODB) $(ECO_ODB) && cp $(BUILD_DIR)/route/$(DESIGN).scan_chains $(BUILD_DIR)/eco/ && \
+	       echo "eco: NOT APPLIED, the route stage database is passed on" | tee -a $(BUILD_DIR)/eco/corners.rpt && exit 0; \
+	     elif [ $$status != 0 ]; then exit 1; fi; \
 	     source=eco; done'
 
 final: eco

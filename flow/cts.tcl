@@ -541,8 +541,7 @@ if {$sram_clock_hang} {
 
 # Clock pins over the slew target at the slow corner. The target lies below
 # the sign-off limit, because the routed wires load the leaves more than the
-# estimate does. A clock buffer that drives such a pin is upsized, and any
-# other driver, a clock gate, gets a clock buffer after it.
+# estimate does.
 proc slow_clock_pins {limit} {
   set found {}
   foreach pin [concat [get_pins -of_objects [all_registers] -filter "is_clock"] \
@@ -555,18 +554,62 @@ proc slow_clock_pins {limit} {
   return $found
 }
 
+# A slow pin far from its driver sits on a leaf whose sinks are spread (a
+# small gated branch, such as the ingress BIST controller's, reaches from
+# the controller to its status flops beside the TAP, about 110 um away).
+# Its sinks beyond clock_split_um from the driver get a clock buffer of
+# their own at their centroid. A slow pin near its driver is on a loaded
+# leaf: a clock buffer driving it is upsized, and any other driver, a clock
+# gate, gets a clock buffer after it.
+proc far_sinks {net x y reach} {
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} continue
+    lassign [$iterm getAvgXY] found px py
+    if {abs($px - $x) + abs($py - $y) > $reach} {
+      lappend far $iterm
+    }
+  }
+  return $far
+}
+
 estimate_parasitics -placement
 set slow_pins [slow_clock_pins [expr {$clock_slew_target * 1e12}]]
 set fixed 0
+set dbu [$block getDefUnits]
 foreach net [lsort -unique [lmap pin $slow_pins {get_full_name [get_nets -of_objects $pin]}]] {
-  set driver [[$block findNet $net] getFirstOutput]
+  set db_net [$block findNet $net]
+  set driver [$db_net getFirstOutput]
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
-  if {[[$inst getMaster] getName] eq $clock_buffer} {
+  lassign [$driver getAvgXY] found x y
+  set slow_far 0
+  foreach pin $slow_pins {
+    if {[get_full_name [get_nets -of_objects $pin]] ne $net} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+    if {abs($px - $x) + abs($py - $y) > $clock_split_um * $dbu} {
+      set slow_far 1
+    }
+  }
+  set far [expr {$slow_far ? [far_sinks $db_net $x $y [expr {$clock_split_um * $dbu}]] : {}}]
+  if {[llength $far]} {
+    set sum_x 0
+    set sum_y 0
+    set loads {}
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found px py
+      set sum_x [expr {$sum_x + $px}]
+      set sum_y [expr {$sum_y + $py}]
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set count [llength $far]
+    insert_buffer -buffer_cell $clock_buffer -net [get_nets $net] -load_pins $loads \
+      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+      -buffer_name clock_split_[$inst getId] -net_name clock_split_[$inst getId]_net
+    puts [format "clock slew: %d far sinks of %s get a clock buffer of their own" $count $net]
+  } elseif {[[$inst getMaster] getName] in [list $clock_buffer $clock_buffer_strong]} {
     replace_cell [get_cells [$inst getName]] $clock_buffer_strong
   } else {
-    lassign [$driver getAvgXY] found x y
-    set dbu [$block getDefUnits]
     insert_buffer -buffer_cell $clock_buffer -net [get_nets $net] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clock_slew_[$inst getId] -net_name clock_slew_[$inst getId]_net

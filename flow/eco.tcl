@@ -141,53 +141,12 @@ set handle [open $report a]
 puts $handle $line
 close $handle
 
-# An instance with a pin that the router cannot reach, and the new cells
-# within a few microns of it, get more room and are legalized again with
-# every other cell locked, and the nets on them lose their wires. Room
-# around the new cells alone did not help in the first whole run.
-proc make_room {inst} {
-  global changed eco_room_um eco_room_sites
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set box [$inst getBBox]
-  set reach [expr {int($eco_room_um * $dbu)}]
-  set near [list $inst]
-  foreach cell $changed {
-    set other [$cell getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
-    if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
-    lappend near $cell
-  }
-  set moved {}
-  foreach cell $near {
-    lappend moved {*}[get_cells -quiet [$cell getName]]
-  }
-  set_placement_padding -instances $moved -left $eco_room_sites -right $eco_room_sites
-  foreach other [$block getInsts] {
-    if {[$other getPlacementStatus] eq "PLACED" && $other ni $near} {
-      $other setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach other [$block getInsts] {
-    if {[$other getPlacementStatus] eq "LOCKED" && ![[$other getMaster] isBlock]} {
-      $other setPlacementStatus PLACED
-    }
-  }
-  foreach cell $near {
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "eco: [llength $near] new cells near [$inst getName] legalized again with more room"
-}
-
 # The router can stop on a pin that lost its access points beside a new
 # cell (DRT-1231), on a net that was not touched. That net loses its wires
-# too, and the routing starts again.
+# too, and the routing starts again ('signoff help closing', asap7, names
+# this case and this cure). In the runs of 3778e5e moving the blocked cell
+# as well only moved the stop to a neighbour, so cells stay where they are.
+# When every attempt stops, the stage exits with status 3.
 proc route_touched {drc_file} {
   global detail_route_iterations eco_route_attempts
   set block [ord::get_db_block]
@@ -216,13 +175,36 @@ proc route_touched {drc_file} {
         odb::dbWire_destroy [$net getWire]
       }
       puts "eco: routing again after DRT-1231 on $pin"
-      make_room $inst
     }
   }
-  error "detailed routing stopped on pins without access after $eco_route_attempts attempts"
+  # The make target keeps the route stage's database and reports it
+  set handle [open [file dirname $drc_file]/corners.rpt a]
+  puts $handle "eco: NOT APPLIED, detailed routing stopped on pins without access (DRT-1231) in each of $eco_route_attempts attempts"
+  close $handle
+  puts "eco: detailed routing stopped on pins without access after $eco_route_attempts attempts"
+  exit 3
 }
 
-if {$route} {
+# Nets that this or an earlier session of the stage took the wires from
+proc unrouted_nets {} {
+  set found 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr found
+    }
+  }
+  return $found
+}
+
+set unrouted [unrouted_nets]
+if {$route && !$unrouted} {
+  # Nothing was changed by any session: the routed wires stand as they are
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_$mode.rpt
+  set handle [open $report a]
+  puts $handle "eco $mode: no net lost its wires in any session, so nothing is routed again"
+  close $handle
+} elseif {$route} {
   global_route -end_incremental -congestion_report_file $out_dir/congestion_$mode.rpt
   route_touched $out_dir/drc_$mode.rpt
   set violations [detailed_route_num_drvs]

@@ -76,6 +76,25 @@ def without_internal_power(text):
     return re.sub(r"(cell_leakage_power\s*:\s*)[-0-9.eE+]+", r"\g<1>0", "".join(out))
 
 
+# A clock gate held open by its test enable (SE at 1 in shift and capture)
+# must still pass the clock. The kit's cell gives the falling arc from CLK to
+# GCLK a condition, and the timer then disables the cell's unconditional arc,
+# so that no rising edge passed and every register behind a clock gate went
+# untimed in those modes (sign-off mends its own view the same way, see 'signoff
+# help closing', asap7). The condition is taken out of that arc alone.
+CLOCK_GATE_ARC = re.compile(r'(timing_type\s*:\s*combinational_fall;\s*)when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)";')
+
+
+def open_clock_gates(text, name):
+    """The view with the condition of each clock gate's falling arc removed."""
+    if "ICGx" not in text:
+        return text
+    mended, count = CLOCK_GATE_ARC.subn(r"\1", text)
+    if count == 0:
+        raise SystemExit(f"{name}: a clock gate's conditional falling arc was not found")
+    return mended
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("platform", type=Path, help="the kit's platform folder")
@@ -87,7 +106,7 @@ def main():
     for vt in VT_FLAVORS:
         logic = []
         for group in CELL_GROUPS:
-            text = unpack(cell_source(lib_dir, group, vt))
+            text = open_clock_gates(unpack(cell_source(lib_dir, group, vt)), f"{group} {vt} SS")
             (args.out / f"asap7sc7p5t_{group}_{vt}_SS.lib").write_text(text)
             if group != "SEQ":
                 logic.append(text)
@@ -96,7 +115,7 @@ def main():
     # Fast corner, for hold repair from the clock tree on
     for vt in VT_FLAVORS:
         for group in CELL_GROUPS:
-            text = unpack(cell_source(lib_dir, group, vt, "FF"))
+            text = open_clock_gates(unpack(cell_source(lib_dir, group, vt, "FF")), f"{group} {vt} FF")
             (args.out / f"asap7sc7p5t_{group}_{vt}_FF.lib").write_text(text)
 
     for macro in MACROS:

@@ -34,6 +34,9 @@ set sram_branch_wire_delay 0.5e-12
 set sram_feeds_timed 3
 set clock_buffer_strong BUFx16f_ASAP7_75t_L
 set clock_slew_target 50e-12
+# Sinks of a slow clock pin's leaf that lie farther than this from its driver
+# get a clock buffer of their own
+set clock_split_um 40
 set gate_group_hang 1
 set gate_group_tolerance 15e-12
 set gate_group_passes 2
@@ -60,8 +63,10 @@ set route_bottom_layer M2
 set routing_adjustment 0.25
 set detail_route_iterations 64
 # Slew and load margin of the repair at global route, in percent, because
-# the extracted wires load the nets more than the global routes do
-set route_slew_margin 15
+# the extracted wires load the nets more than the global routes do. A margin
+# of 15 left 19 pins up to 331 ps against 320 ps at the slow corner after
+# detailed routing in the run of 3778e5e.
+set route_slew_margin 30
 # Filler of both flavors, because a gap beside an SLVT cell takes SLVT filler
 set filler_cells {}
 foreach vt {L SL} {

@@ -92,4 +92,9 @@ set supply_volts 0.63
 # Placement
 set place_density 0.62
 set port_buffer_cell BUFx4_ASAP7_75t_L
+# Inputs that take no port buffer: the clocks, which get their trees, and the
+# mode straps, which hold one value in each mode
+set unbuffered_inputs {clk pclk tck scan_en test_mode}
+# Cells that count as an input port's buffer
+set input_buffer_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set scan_chains 16
