@@ -78,10 +78,10 @@ route: hold
 # ECO on the routed database, one session a mode in this order: shift mends
 # the hold of the crossings that the tester clocks in phase, then tap mends
 # setup, slew and hold on the functional and scan paths and routes what both
-# sessions changed. When the router stops on pins without access in every
-# attempt (the last session exits with status 3), the stage passes the route
-# stage's database on unchanged, says so in its report, and the misses stay
-# for sign-off to show.
+# sessions changed. When the router stops on a pin without access (the last
+# session exits with status 3), the stage passes the route stage's database
+# on unchanged, says so in its report, and the misses stay for sign-off to
+# show.
 ECO_MODES := shift tap
 
 eco: route

@@ -3,8 +3,9 @@
 # parasitics extracted from the routed wires ($::env(ECO_SPEF)). Cells that
 # the repair does not add or resize stay where they are, and the nets whose
 # pins changed or moved lose their wires. The last session
-# ($::env(ECO_ROUTE) set) routes them again, because each detailed route
-# of this block takes over half an hour however small the change.
+# ($::env(ECO_ROUTE) set) routes the block again when any session changed
+# it, because each detailed route of this block takes over half an hour
+# however small the change.
 source flow/closing.tcl
 source flow/checks.tcl
 source flow/yotei_dmap/scan.tcl
@@ -141,60 +142,41 @@ set handle [open $report a]
 puts $handle $line
 close $handle
 
-# The router can stop on a pin that lost its access points beside a new
-# cell (DRT-1231), on a net that was not touched. That net loses its wires
-# too, and the routing starts again ('signoff help closing', asap7, names
-# this case and this cure). In the runs of 3778e5e moving the blocked cell
-# as well only moved the stop to a neighbour, so cells stay where they are.
-# When every attempt stops, the stage exits with status 3.
-proc route_touched {drc_file} {
-  global detail_route_iterations eco_route_attempts
+# Detailed routing after the edits. An incremental route of the nets that
+# lost their wires stopped on DRT-1231 (a pin without access point, on a net
+# that was not touched) in every run of this stage, on the same scan input
+# u_egress_buf.g_lane[2].wr_stage[36]_reg/SI also after that net lost its
+# wires (runs/eco_stage.rst), and each attempt took as long as a whole
+# detailed route. So every signal wire goes, the global routes stay as
+# guides, and the router routes the block again as the route stage does
+# ('signoff help closing', asap7, reports slack within 7 ps that way). When
+# the router still stops on a pin without access, the stage exits with
+# status 3 and the make target passes the route stage's database on.
+proc route_again {drc_file} {
+  global detail_route_iterations
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $detail_route_iterations -verbose 1} message]
-    set said [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $said]
-    if {![llength $pins]} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        error "DRT-1231 on $pin, an instance that the database does not hold"
-      }
-      set net [[$inst findITerm [file tail $pin]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: routing again after DRT-1231 on $pin"
-    }
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  # The make target keeps the route stage's database and reports it
+  puts "eco: wires of $cleared more nets cleared, the block is routed again from its guides"
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $detail_route_iterations \
+                       -drc_report_iter_step 5 -verbose 1} message]
+  set said [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $said -> pin]} {
+    error $message
+  }
   set handle [open [file dirname $drc_file]/corners.rpt a]
-  puts $handle "eco: NOT APPLIED, detailed routing stopped on pins without access (DRT-1231) in each of $eco_route_attempts attempts"
+  puts $handle "eco: NOT APPLIED, detailed routing stopped on $pin without access point (DRT-1231)"
   close $handle
-  puts "eco: detailed routing stopped on pins without access after $eco_route_attempts attempts"
+  puts "eco: detailed routing stopped on $pin without access point"
   exit 3
-}
-
-# Nets that this or an earlier session of the stage took the wires from
-proc unrouted_nets {} {
-  set found 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      incr found
-    }
-  }
-  return $found
 }
 
 set unrouted [unrouted_nets]
@@ -206,7 +188,7 @@ if {$route && !$unrouted} {
   close $handle
 } elseif {$route} {
   global_route -end_incremental -congestion_report_file $out_dir/congestion_$mode.rpt
-  route_touched $out_dir/drc_$mode.rpt
+  route_again $out_dir/drc_$mode.rpt
   set violations [detailed_route_num_drvs]
   set handle [open $report a]
   puts $handle "eco $mode: $violations violations after detailed routing"

@@ -11,14 +11,18 @@ set eco_strapped_modes {shift}
 set eco_setup_margin 0
 set eco_hold_margin 3
 set eco_slew_margin 5
-set eco_route_attempts 2
 set eco_padding_sites 1
 
 proc eco_repair {mode} {
   global eco_setup_margin eco_hold_margin eco_slew_margin repair_utilization
   if {$mode eq "tap"} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization
+    # No buffer is removed: the hold buffers of the shift session serve a
+    # mode that this session does not time. In the run of 44acd3d the setup
+    # repair of the route stage took out those on the scan inputs (the
+    # at-speed bound into the pclk flops went from -4.8 to +59.8 ps), and
+    # shift hold there is timed again only by this stage.
+    repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_utilization -skip_buffer_removal
   }
   repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
 }
