@@ -179,6 +179,18 @@ proc route_again {drc_file} {
   exit 3
 }
 
+# Nets that this or an earlier session of the stage took the wires from
+proc unrouted_nets {} {
+  set found 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr found
+    }
+  }
+  return $found
+}
+
 set unrouted [unrouted_nets]
 if {$route && !$unrouted} {
   # Nothing was changed by any session: the routed wires stand as they are

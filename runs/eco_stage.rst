@@ -95,3 +95,64 @@ in the lane 0 channel, and the stage gave up after three attempts. So the
 stops are not tied to one spot: each routing pass of the ECO finds some pin
 in the dense egress channels that it cannot reach in its third iteration.
 The cause is not found, and the stage has not yet produced a database.
+
+The shift reading, found
+------------------------
+
+The explanation above for the shift reading was wrong. Reading the SPEF
+first did not change it. On the routed database of 3778e5e, with the SPEF
+of the ECO's own extraction and the constraints of ``shift``, the flow found
+no path at all from ``scan_in[1]``:
+
+.. code-block:: text
+
+   report_checks -path_delay min -from [get_ports scan_in[1]]
+   No paths found.
+
+Its only load is ``u_apb_regs.request_addr[3]_reg/SI``, a flop behind the
+clock gate ``u_apb_regs.u_request_gate``. In ``shift`` the gate's test
+enable SE is held at 1 by case analysis. The kit's ICG cells give their
+falling arc from CLK to GCLK the condition ``(ENA) + (!ENA * SE)``. With
+that condition the timer disables the cell's unconditional arc, so no
+rising edge passes the held gate, and every register behind a clock gate
+was untimed in ``shift`` (and wherever else SE is held). 'signoff help
+closing' names this trap for ASAP7, and sign-off times such registers with
+its own copy of the view. The flow's run-time views (``flow/libs.py``) now
+take the condition off that arc. With the mended views the same session
+reads what sign-off read:
+
+.. code-block:: text
+
+   Startpoint: scan_in[1] (input port clocked by clk)
+   Endpoint: u_apb_regs.request_addr[3]_reg
+   Corner: slow
+              -59.7250   slack (VIOLATED)
+
+   u_apb_regs.core_addr[11]_reg/D (SDFHx1_ASAP7_75t_L)  250.8  237.2  -13.6 (VIOLATED)
+
+The second line is the pclk to clk crossing in ``shift``, which sign-off
+read at -9.8 ps at SS. The hold stage's ``shift`` session of 44acd3d
+then found 152 port endpoints under its margin, down to -126.2 ps, and 88
+between clock branches, down to -77.9 ps, and repaired them.
+
+The same trial with this session's stage
+----------------------------------------
+
+The ECO of 44acd3d, run by hand on the routed database of 3778e5e with the
+mended views (3 threads, scratch build folder), added 79 cells in ``shift``
+and 5 in ``tap``. Its router stopped on the same pin as every earlier
+attempt, although no cell near it had changed: the flop, its neighbours
+within 1 um and the nets on its pins were the same as in the route stage,
+where the pin was reached.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_egress_buf.g_lane\[2\].wr_stage\[36\]_reg/SI does not have access point
+   eco: routing again after DRT-1231 on u_egress_buf.g_lane\[2\].wr_stage\[36\]_reg/SI
+
+So the stop belongs to the router's incremental mode on this database, not
+to the new cells. Since 0b03fa2 the stage clears every signal wire once any
+session has changed the block, and routes again from the global routes that
+the database keeps (every net had its guides), as the route stage does. If
+the router still stops on a pin without access, the stage passes the route
+stage's database on and says so in its report.
