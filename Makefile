@@ -28,9 +28,10 @@ CTS_ODB   := $(BUILD_DIR)/cts/$(DESIGN).odb
 HOLD_ODB  := $(BUILD_DIR)/hold/$(DESIGN).odb
 ROUTE_ODB := $(BUILD_DIR)/route/$(DESIGN).odb
 ECO_ODB   := $(BUILD_DIR)/eco/$(DESIGN).odb
+VT_ODB    := $(BUILD_DIR)/vt_swap/$(DESIGN).odb
 FINAL_ODB := $(BUILD_DIR)/final/$(DESIGN).odb
 
-.PHONY: libs synth floorplan global_place place cts hold route eco final handoff signoff report-modes drop early check-floorplan check-floorplan-bad test-flow-checks check-bumps ci-flow ci clean
+.PHONY: libs synth floorplan global_place place cts hold route eco vt_swap final handoff signoff report-modes drop early check-floorplan check-floorplan-bad test-flow-checks check-bumps ci-flow ci clean
 
 libs:
 	$(STAGE) $(LIB_DIR) --inputs flow/libs.py --env FLOW_HOME --outputs $(LIBS_DONE) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_FF.lib $(LIB_DIR)/fakeram7_256x34_FF.lib -- \
@@ -98,8 +99,16 @@ eco: route
 	     elif [ $$status != 0 ]; then exit 1; fi; \
 	     source=eco; done'
 
-final: eco
-	$(STAGE) $(BUILD_DIR)/final --inputs $(ECO_ODB) flow/final.tcl flow/stream.py $(CLOSING_INPUTS) \
+# Threshold swap of the logic on the last setup misses, which keeps every
+# wire, on parasitics extracted in a session of its own
+vt_swap: eco
+	$(STAGE) $(BUILD_DIR)/vt_swap --inputs $(ECO_ODB) flow/vt_swap.tcl flow/yotei_dmap/vt_swap.tcl flow/extract.tcl $(CLOSING_INPUTS) \
+	  --outputs $(VT_ODB) $(BUILD_DIR)/vt_swap/$(DESIGN).scan_chains -- sh -c \
+	  'EXTRACT_SOURCE=eco EXTRACT_SPEF=$(BUILD_DIR)/vt_swap/eco.spef $(OPENROAD) flow/extract.tcl && \
+	   VT_SPEF=$(BUILD_DIR)/vt_swap/eco.spef $(OPENROAD) flow/vt_swap.tcl'
+
+final: vt_swap
+	$(STAGE) $(BUILD_DIR)/final --inputs $(VT_ODB) flow/final.tcl flow/stream.py $(CLOSING_INPUTS) \
 	  --outputs $(FINAL_ODB) $(BUILD_DIR)/final/$(DESIGN).gds $(BUILD_DIR)/final/$(DESIGN).v \
 	  $(BUILD_DIR)/final/$(DESIGN).scan_chains -- $(OPENROAD) flow/final.tcl
 

@@ -3,7 +3,7 @@
 source flow/closing.tcl
 source flow/checks.tcl
 source flow/yotei_dmap/scan.tcl
-load_closing_stage eco
+load_closing_stage vt_swap
 free_test_straps
 set out_dir $build_dir/final
 file mkdir $out_dir

@@ -1,0 +1,106 @@
+# Threshold swap on the ECO's routed database. The logic cells on the data
+# paths of the setup endpoints under $vt_swap_margin in tap mode go from the
+# LVT cell to the SLVT cell of the same name. The two libraries share every
+# cell's LEF geometry and differ only in the implant layers of the GDS, so
+# the routed wires stay as they are and nothing is routed again. Flops keep
+# their flavor, because a faster clock-to-output would take hold from the
+# scan paths of shift, which this session does not time. A round whose
+# swaps leave hold worse than $vt_swap_hold_floor is undone, and the stage
+# stops there. Parasitics come from $::env(VT_SPEF), extracted in a session
+# of its own from the ECO's database.
+source flow/closing.tcl
+source flow/checks.tcl
+source flow/yotei_dmap/scan.tcl
+source flow/yotei_dmap/vt_swap.tcl
+set mode tap
+read_corner_views
+read_db $build_dir/eco/$design.odb
+foreach corner [dict keys $corner_libs] {
+  read_spef -corner $corner $::env(VT_SPEF)
+}
+set ::clock_tree_built 1
+timing_setup $mode
+free_test_straps
+unset_dont_use [get_lib_cells $fast_vt_cells]
+set out_dir $build_dir/vt_swap
+file mkdir $out_dir
+set report $out_dir/vt_swap.rpt
+file delete $report
+
+# Worst setup and hold slack in ps over both corners
+proc worst_slacks {} {
+  sta::worst_slack_cmd max
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  return [list $setup $hold]
+}
+
+# Logic cells of LVT flavor on the data paths of setup endpoints under the
+# margin, from each endpoint back to the launching register
+proc swap_candidates {margin} {
+  set found {}
+  set ends [find_timing_paths -path_delay max -group_path_count $::vt_swap_endpoints \
+              -endpoint_path_count 1 -slack_max $margin]
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || ![$pin is_driver]} continue
+      set cell [[$inst cell] name]
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $cell]} break
+      if {![string match *_ASAP7_75t_L $cell]} continue
+      dict set found [get_full_name $inst] $cell
+    }
+  }
+  return $found
+}
+
+lassign [worst_slacks] setup hold
+set line [format "vt_swap before: setup %.1f ps, hold %.1f ps in %s" $setup $hold $mode]
+puts $line
+set handle [open $report a]
+puts $handle $line
+close $handle
+report_corners "$mode before_vt_swap" $report
+
+set total 0
+for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
+  if {$setup >= $vt_swap_margin} break
+  set candidates [swap_candidates $vt_swap_margin]
+  if {![dict size $candidates]} break
+  dict for {name cell} $candidates {
+    replace_cell [get_cells $name] [regsub {_ASAP7_75t_L$} $cell _ASAP7_75t_SL]
+  }
+  lassign [worst_slacks] new_setup new_hold
+  if {$new_hold < $vt_swap_hold_floor && $new_hold < $hold} {
+    dict for {name cell} $candidates {
+      replace_cell [get_cells $name] $cell
+    }
+    set line [format "vt_swap round %d: %d cells undone, hold would fall to %.1f ps" $round [dict size $candidates] $new_hold]
+    puts $line
+    set handle [open $report a]
+    puts $handle $line
+    close $handle
+    break
+  }
+  incr total [dict size $candidates]
+  set line [format "vt_swap round %d: %d cells to SLVT, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+              $round [dict size $candidates] $setup $new_setup $hold $new_hold]
+  puts $line
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+  set setup $new_setup
+  set hold $new_hold
+}
+
+report_corners "$mode after_vt_swap" $report
+check_placement -verbose
+check_macros
+check_supplies
+write_scan_chains $scan_chains $out_dir/$design.scan_chains
+set line [format "vt_swap: %d cells swapped; %s" $total [cell_counts vt_swap]]
+puts $line
+set handle [open $report a]
+puts $handle $line
+close $handle
+save_stage vt_swap

@@ -1,0 +1,10 @@
+# Yotei-DMAP settings of the threshold swap stage
+
+# Setup endpoints under this slack in ps (in the flow's own reading of the
+# routed wires) have their logic cells swapped to SLVT
+set vt_swap_margin 4
+# Endpoints taken in each round, worst first
+set vt_swap_endpoints 200
+set vt_swap_rounds 4
+# A round is undone when it takes the worst hold slack below this, in ps
+set vt_swap_hold_floor 3
