@@ -62,6 +62,80 @@ puts $handle $line
 close $handle
 report_corners "$mode before_vt_swap" $report
 
+# Leaves that clock a port register (one that a timed input port reaches,
+# the resets and straps aside, or that reaches an output port) later than $vt_swap_late_bound after the
+# mean arrival of clk at the slow corner: their clock buffer goes to SLVT,
+# which brings its registers earlier without a new wire. Sign-off holds the
+# port registers within 5% of the period of the mean, and in the second
+# closure run u_apb_regs.busy_reg ended 58.4 ps after it, 18 ps later than
+# the clock tree stage had placed it with the placement estimate.
+proc port_registers {} {
+  set found {}
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk pclk tck rst_n presetn trst_n scan_en test_mode}} {
+      lappend inputs $port
+    }
+  }
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    set inst [[[$path_end path] pin] instance]
+    if {$inst ne "NULL"} {
+      dict set found [get_full_name $inst] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 5000 -endpoint_path_count 8] {
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst cell] name]]} {
+        dict set found [get_full_name $inst] 1
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc late_leaves {bound} {
+  global clock_buffer
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  set ports [port_registers]
+  set leaves {}
+  dict for {pin corners} $pins {
+    if {![dict exists $corners slow]} continue
+    if {![dict exists $ports [get_full_name [$pin instance]]]} continue
+    set late [expr {([dict get $corners slow] - $mean) * 1e12}]
+    if {$late <= $bound} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ne $clock_buffer} continue
+    dict set leaves [$inst getName] [format "%s %.1f ps" [get_full_name $pin] $late]
+  }
+  return $leaves
+}
+
+set leaves [late_leaves $vt_swap_late_bound]
+dict for {name why} $leaves {
+  replace_cell [get_cells [string map {\\ {}} $name]] [regsub {_ASAP7_75t_L$} $clock_buffer _ASAP7_75t_SL]
+  set line "vt_swap leaf $name to SLVT, latest register $why after the clk mean"
+  puts $line
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+}
+if {[dict size $leaves]} {
+  lassign [worst_slacks] setup hold
+  set late [late_leaves $vt_swap_late_bound]
+  set line [format "vt_swap leaves: %d to SLVT, %d still late; setup %.1f ps, hold %.1f ps" \
+              [dict size $leaves] [dict size $late] $setup $hold]
+  puts $line
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+}
+
 set total 0
 for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
   if {$setup >= $vt_swap_margin} break

@@ -8,3 +8,7 @@ set vt_swap_endpoints 200
 set vt_swap_rounds 4
 # A round is undone when it takes the worst hold slack below this, in ps
 set vt_swap_hold_floor 3
+# A clk leaf whose latest register lies more than this after the mean
+# arrival at the slow corner, in ps, gets an SLVT clock buffer; sign-off's
+# bound for the port registers is 5% of the period, 47.05 ps
+set vt_swap_late_bound 40
