@@ -62,13 +62,14 @@ puts $handle $line
 close $handle
 report_corners "$mode before_vt_swap" $report
 
-# Leaves that clock a port register (one that a timed input port reaches,
-# the resets and straps aside, or that reaches an output port) later than $vt_swap_late_bound after the
-# mean arrival of clk at the slow corner: their clock buffer goes to SLVT,
-# which brings its registers earlier without a new wire. Sign-off holds the
-# port registers within 5% of the period of the mean, and in the second
-# closure run u_apb_regs.busy_reg ended 58.4 ps after it, 18 ps later than
-# the clock tree stage had placed it with the placement estimate.
+# Port registers of clk (those that a timed input port reaches, the resets
+# and straps aside, or that reach an output port) later than
+# $vt_swap_late_bound after the mean arrival of clk at the slow corner: the
+# clock buffers above them go to SLVT, which brings them earlier without a
+# new wire. Sign-off holds the port registers within 5% of the period of the
+# mean, and in the second closure run u_apb_regs.busy_reg ended 58.4 ps
+# after it, 18 ps later than the clock tree stage had placed it with the
+# placement estimate.
 proc port_registers {} {
   set found {}
   set inputs {}
@@ -95,46 +96,111 @@ proc port_registers {} {
   return $found
 }
 
-proc late_leaves {bound} {
+# Parasitics again after a swap: a replaced cell's nets lose their
+# annotation, and in the first trial the flow then read a swapped leaf about
+# 11 ps earlier than sign-off did
+proc annotate {} {
+  global corner_libs
+  foreach corner [dict keys $corner_libs] {
+    read_spef -corner $corner $::env(VT_SPEF)
+  }
+}
+
+# The clock buffer $level levels above a register's clock pin (0 for the
+# leaf), or NULL where the tree has a gate, a port or another cell there
+proc clock_buffer_above {db_pin level} {
   global clock_buffer
+  set net [$db_pin getNet]
+  for {set step 0} {$step <= $level} {incr step} {
+    if {$net eq "NULL"} { return NULL }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master ni [list $clock_buffer [regsub {_ASAP7_75t_L$} $clock_buffer _ASAP7_75t_SL]]} { return NULL }
+    if {$step == $level} { return $inst }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Port registers of clk and their offsets from the mean at the slow corner
+proc port_offsets {} {
   lassign [::clock_arrival::measure clk] name pins means
   set mean [dict get $means slow]
   set ports [port_registers]
-  set leaves {}
+  set found {}
   dict for {pin corners} $pins {
     if {![dict exists $corners slow]} continue
     if {![dict exists $ports [get_full_name [$pin instance]]]} continue
-    set late [expr {([dict get $corners slow] - $mean) * 1e12}]
-    if {$late <= $bound} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] ne $clock_buffer} continue
-    dict set leaves [$inst getName] [format "%s %.1f ps" [get_full_name $pin] $late]
+    dict set found $pin [expr {([dict get $corners slow] - $mean) * 1e12}]
   }
-  return $leaves
+  return $found
 }
 
-set leaves [late_leaves $vt_swap_late_bound]
-dict for {name why} $leaves {
-  replace_cell [get_cells [string map {\\ {}} $name]] [regsub {_ASAP7_75t_L$} $clock_buffer _ASAP7_75t_SL]
-  set line "vt_swap leaf $name to SLVT, latest register $why after the clk mean"
+proc log_line {line} {
+  global report
   puts $line
   set handle [open $report a]
   puts $handle $line
   close $handle
 }
-if {[dict size $leaves]} {
-  lassign [worst_slacks] setup hold
-  set late [late_leaves $vt_swap_late_bound]
-  set line [format "vt_swap leaves: %d to SLVT, %d still late; setup %.1f ps, hold %.1f ps" \
-              [dict size $leaves] [dict size $late] $setup $hold]
-  puts $line
-  set handle [open $report a]
-  puts $handle $line
-  close $handle
+
+# Level by level from the leaves up, the LVT clock buffer above each late
+# port register goes to SLVT, until none is late. A level that takes the
+# earliest port register further before the mean, and beyond the bound, is
+# undone.
+set swapped_buffers {}
+for {set level 0} {$level <= $vt_swap_clock_levels} {incr level} {
+  set offsets [port_offsets]
+  set late {}
+  set earliest 0
+  dict for {pin offset} $offsets {
+    set earliest [expr {min($earliest, $offset)}]
+    if {$offset > $vt_swap_late_bound} {
+      lappend late $pin
+    }
+  }
+  log_line [format "vt_swap clock level %d: %d port registers later than %.0f ps, earliest %.1f ps" \
+              $level [llength $late] $vt_swap_late_bound $earliest]
+  if {![llength $late]} break
+  set buffers {}
+  foreach pin $late {
+    set inst [clock_buffer_above [sta::sta_to_db_pin $pin] $level]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $clock_buffer} continue
+    dict set buffers [$inst getName] [format "%s %.1f ps" [get_full_name $pin] [dict get $offsets $pin]]
+  }
+  dict for {name why} $buffers {
+    replace_cell [get_cells [string map {\\ {}} $name]] [regsub {_ASAP7_75t_L$} $clock_buffer _ASAP7_75t_SL]
+  }
+  annotate
+  set before $earliest
+  set earliest 0
+  dict for {pin offset} [port_offsets] {
+    set earliest [expr {min($earliest, $offset)}]
+  }
+  if {$earliest < $before - 0.5 && $earliest < -$vt_swap_late_bound} {
+    dict for {name why} $buffers {
+      replace_cell [get_cells [string map {\\ {}} $name]] $clock_buffer
+    }
+    annotate
+    log_line [format "vt_swap clock level %d undone: a port register would lie %.1f ps before the mean" $level $earliest]
+    break
+  }
+  dict for {name why} $buffers {
+    log_line "vt_swap clock buffer $name to SLVT, for $why after the clk mean"
+    lappend swapped_buffers $name
+  }
 }
+set latest 0
+set earliest 0
+dict for {pin offset} [port_offsets] {
+  set latest [expr {max($latest, $offset)}]
+  set earliest [expr {min($earliest, $offset)}]
+}
+lassign [worst_slacks] setup hold
+log_line [format "vt_swap clock buffers: %d to SLVT; port registers %.1f to %+.1f ps from the clk mean; setup %.1f ps, hold %.1f ps" \
+            [llength $swapped_buffers] $earliest $latest $setup $hold]
 
 set total 0
 for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
@@ -144,11 +210,13 @@ for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
   dict for {name cell} $candidates {
     replace_cell [get_cells $name] [regsub {_ASAP7_75t_L$} $cell _ASAP7_75t_SL]
   }
+  annotate
   lassign [worst_slacks] new_setup new_hold
   if {$new_hold < $vt_swap_hold_floor && $new_hold < $hold} {
     dict for {name cell} $candidates {
       replace_cell [get_cells $name] $cell
     }
+    annotate
     set line [format "vt_swap round %d: %d cells undone, hold would fall to %.1f ps" $round [dict size $candidates] $new_hold]
     puts $line
     set handle [open $report a]

@@ -11,4 +11,7 @@ set vt_swap_hold_floor 3
 # A clk leaf whose latest register lies more than this after the mean
 # arrival at the slow corner, in ps, gets an SLVT clock buffer; sign-off's
 # bound for the port registers is 5% of the period, 47.05 ps
-set vt_swap_late_bound 40
+set vt_swap_late_bound 45
+# Levels of the clock tree above a late port register, from its leaf, that
+# the swap may take
+set vt_swap_clock_levels 2
