@@ -7,12 +7,13 @@ and the frequency word on the east edge, and APB, TAP, scan, clocks and resets
 on the south edge. The block has its own power mesh on M8 and M9, fed from
 twelve bumps above it, and it uses M1 to M7 for its own routing.
 
-The block is not signed off yet. Figures of the column "earlier run" come
-from the clean ``make signoff`` run on ee71b01 (run record *Clean make
-signoff*). Newer figures come from the routed database of the first closure
-run on 3778e5e (run record *First closure run*), whose ECO stage did not
-finish, and from the views written from it. The section Where the figures
-come from says how each was read.
+The block is not signed off: the release run on bc5728f (run record
+*Second closure run*) passes every group of sign-off but ``rtl``, whose
+reading is a fault of the check, as the Open items say. Figures of the
+column "earlier run" come from the clean ``make signoff`` run on ee71b01
+(run record *Clean make signoff*). Newer figures come from the final
+database of the release run on bc5728f and from the views written from it.
+The section Where the figures come from says how each was read.
 
 Views
 -----
@@ -232,43 +233,43 @@ the update stages), whose arcs are in the models too.
    * - Clock
      - Corner
      - Insertion, earlier run (ps)
-     - Insertion, routed database of 3778e5e (ps)
+     - Insertion, release run on bc5728f (ps)
    * - ``clk``
      - SS
      - 257.0 to 402.2
-     - 242.1 to 392.3
+     - 231.9 to 391.4
    * - ``clk``
      - TT
      - 195.9 to 296.5
-     - 183.8 to 300.2
+     - 177.8 to 300.0
    * - ``clk``
      - FF
      - 160.9 to 239.4
-     - 150.4 to 248.3
+     - 146.0 to 248.4
    * - ``pclk``
      - SS
      - 374.4 to 389.0
-     - 350.4 to 371.8
+     - 351.3 to 373.1
    * - ``pclk``
      - TT
      - 277.1 to 288.7
-     - 259.4 to 274.7
+     - 260.0 to 275.8
    * - ``pclk``
      - FF
      - 220.0 to 229.6
-     - 206.1 to 218.2
+     - 206.5 to 218.9
    * - ``tck``
      - SS
      - 121.4 to 139.7
-     - 118.9 to 138.1
+     - 118.8 to 137.9
    * - ``tck``
      - TT
      - 91.3 to 106.5
-     - 89.6 to 104.5
+     - 89.5 to 104.3
    * - ``tck``
      - FF
      - 74.3 to 88.0
-     - 73.1 to 85.5
+     - 73.0 to 85.3
 
 The earlier run's figures are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the three models written from its final
@@ -282,16 +283,16 @@ latency below.
 
    * - Corner
      - Mean ``clk`` latency of the flops, earlier run (ps)
-     - Routed database of 3778e5e (ps)
+     - Release run on bc5728f (ps)
    * - SS
      - 395.9, from its clock tree stage, before routing
-     - 376.7
+     - 351.8
    * - TT
      - not recorded
-     - 277.5
+     - 262.3
    * - FF
      - not recorded
-     - 222.6
+     - 213.3
 
 Each timing model describes the block in ``func`` mode at one corner. The
 models leave out the input drivers, which the chip supplies, and the derates
@@ -440,13 +441,13 @@ at 1.25 times it. What the block does not use is the chip's share.
 
    * - Figure
      - Earlier run
-     - Routed database of 3778e5e
+     - Release run on bc5728f
    * - Workload power
      - 26.87 mW
      - 25.5 mW
    * - Block drop at the workload's power, VDD and VSS
      - 1.64%, 1.55%
-     - 1.86%, 1.21%
+     - 2.10%, 1.21%
    * - Block drop at 1.25 times that power
      - 2.05%, 1.94%
      - 1.25 times the above
@@ -460,8 +461,8 @@ workload with the final netlist and its parasitics. Of the 26.87 mW, the
 twelve SRAMs count 11.33 mW against the 9.6 mW that the specification gives
 them (1.2 mW per 64x256 and 0.6 mW per 256x34), because the run-time Liberty
 copies of that run still held the SRAM leakage. The earlier run's power and
-drop are therefore slightly high. On the routed database of 3778e5e the
-SRAMs count 9.78 mW of the 25.5 mW.
+drop are therefore slightly high. In the release run on bc5728f the SRAMs
+count 9.78 mW of the 25.5 mW.
 
 Test access
 -----------
@@ -506,7 +507,7 @@ faster ``tck`` or a slower ``clk`` needs a larger count.
 .. list-table::
    :header-rows: 1
 
-   * - Simulation from the TAP pins of the final netlist of 3778e5e (routed database)
+   * - Simulation from the TAP pins of the final netlist of the release run on bc5728f
      - Result
    * - Memory BIST (run record *Final-netlist memory BIST*)
      - All twelve macros pass in 7,123 core cycles against the
@@ -523,8 +524,8 @@ faster ``tck`` or a slower ``clk`` needs a larger count.
 Every ``clk`` and ``pclk`` flop is a scan flop in one of sixteen chains from
 ``scan_in[i]`` to ``scan_out[i]``. Each chain takes its ``pclk`` flops first
 and its ``clk`` flops last, with a DLLx1 lockup latch where it passes from one
-to the other. In the chain file of 3778e5e the chains hold 444 or 445
-flops. The TAP,
+to the other. In the chain file of the release run the chains hold 444 or
+445 flops. The TAP,
 the network and the reset synchronizers are not in the chains. The chain file
 of the hand-off is the one to use, because the chains are stitched again in
 every run.
@@ -535,15 +536,14 @@ Open items
 These stand open for integration. Each miss of sign-off or of our own checks
 also stands in the sign-off pending list with its figure.
 
-* The block is not signed off. The figures in this document are those of
-  the routed database of 3778e5e, taken without the ECO stage, until a
-  signed-off run replaces them.
-* Hold misses by 58.0 ps at SS in ``shift`` from the scan inputs into the
-  ``pclk`` flops that start the chains, and by 4.5 ps at FF in the other
-  modes on one deframer input path. Setup is met in every mode.
-* Five BIST status flops see a clock slew of 71.1 ps at TT against 60 ps,
-  19 pins exceed 320 ps of slew at SS by up to 11 ps, and 12 input ports
-  (``rst_n`` and the ``scan_in`` ports) have no input buffer.
+* The block is not signed off. Sign-off's ``rtl`` check is open in the
+  release run (see below); every other group passes, with setup at +8.9 ps
+  and hold at +2.4 ps at their worst (``shift``, SS), and the port registers
+  within 45.6 ps of the mean arrival against 47.05 ps.
+* Hold inside the block has at least 2.4 ps at SS in ``shift`` and 4.7 ps
+  at FF. Flat timing of a block inside a top has read hold 4 to 6 ps worse
+  than the block alone on this kit, so the chip should time the block flat
+  or allow that much.
 * The SRAMs have a typical timing view only and are empty in the GDS, so
   every SRAM timing figure is an estimate and the chip's DRC and LVS see the
   macros as black boxes.
@@ -564,14 +564,13 @@ are listed in the project's README.
 Where the figures come from
 ---------------------------
 
-The figures of the routed database of 3778e5e come from its final stage,
-taken on the route stage's database because the ECO stage of that run did not
-finish (``runs/closure_run.rst``). The insertion delays are the
+The figures of the release run come from the final stage of ``make
+signoff THREADS=12 SIGNOFF_ARGS=--record`` on bc5728f
+(``runs/closure_run2.rst``). The insertion delays are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rising, of the
 three models that ``flow/handoff.tcl`` wrote from it. The mean latencies,
 the workload power and the drop are sign-off's ``clock_arrival``, ``power``
-and ``ir`` figures of that database. They are to be read again from the
-database that closure signs off.
+and ``ir`` figures of that run.
 
 The BIST and TAP results are written from a final netlist with
 ``make record-results`` after ``check-bist``, ``check-bist-stuck`` and

@@ -141,3 +141,27 @@ record of each run is the file named in the first column.
      - 0 (router), 0 (deck)
      - 44,854
      - 6,349
+   * - :doc:`closure_run2`, ECO database
+     - ``make signoff THREADS=12`` on a clean clone of 44acd3d, taken up on
+       0b03fa2 and 8d548d1 after the route stage (ECO changes only)
+     - ECO routed again from the guides (0 violations); sign-off in all
+       five modes, verdict FAIL (24 checks pass)
+     - -2.0 (all four modes, SS, one endpoint)
+     - -2.0
+     - +2.4 (``shift``, SS), met everywhere
+     - 0
+     - 0 (router), 0 (deck)
+     - 45,098
+     - 6,376
+   * - :doc:`closure_run2`, release run
+     - ``make signoff THREADS=12`` on bc5728f, stages through ``eco`` reused
+       from the run above
+     - Threshold swap, sign-off in all five modes, verdict OPEN (27 checks
+       pass, ``rtl`` open as a fault of the check)
+     - +8.9 (all four modes, SS)
+     - 0.0
+     - +2.4 (``shift``, SS), +4.7 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 45,099
+     - 6,376

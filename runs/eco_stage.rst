@@ -156,3 +156,14 @@ session has changed the block, and routes again from the global routes that
 the database keeps (every net had its guides), as the route stage does. If
 the router still stops on a pin without access, the stage passes the route
 stage's database on and says so in its report.
+
+The whole run with routing from the guides
+------------------------------------------
+
+In the second closure run (:doc:`closure_run2`) the ECO of 8d548d1 added 48
+cells in ``shift`` and 12 in ``tap``, cleared the wires of all 45,801
+signal nets and routed the block again from its guides: 13,968 violations
+after the first iteration, 2,083 after the second and 0 at the end, in 41
+minutes at 12 threads. No pin lacked access. Its database signed off with
+hold met in every mode and corner and setup at -2.0 ps on one endpoint at
+SS, which the threshold swap stage after it mends without new wires.

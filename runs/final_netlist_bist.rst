@@ -16,13 +16,13 @@ and ``tck`` at 20 ns, once as it is (``make check-bist``) and once with read dat
    * - Netlist
      - ``build/yotei_dmap/final/yotei_dmap.v``
    * - Run
-     - routed database of the first closure run on 3778e5e, final stage without the ECO
+     - make signoff on bc5728f
    * - Stage key
-     - ``none`` (``inputs.sha256`` of the stage folder)
+     - ``e57ea1b2c690cbd25fb861325a8648a3b4e8cf2258335a32d40181203c24250c`` (``inputs.sha256`` of the stage folder)
    * - Netlist SHA-256
-     - ``2624cb2802c04ce648ea0d424ab035c9c28b5ae1c0164e08d4e8d4e15f0c1659``
+     - ``b04e75694596f443648545e3b9e2a90ab0cd141e9ff8e88a20510b43ff0d990c``
    * - Checkout
-     - ``91c4372154837ab39ef23367bbddca709267c65a with uncommitted changes``
+     - ``bc5728fe8cd750e5d7e8b41f58197d8070ce4706``
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,10 @@ make floorplan      # outline, macros, pins, taps, power grid
 make global_place   # timing-driven global placement, scan chains stitched
 make place          # repair and detailed placement
 make cts            # clock trees, SRAM clock pins, setup and hold repair
+make hold           # hold repair in shift and capture, one session each
 make route          # global routing at zero overflow, detailed routing
+make eco            # repair on the routed wires in shift and tap, routed again when changed
+make vt_swap        # SLVT clock buffers above late port registers and SLVT logic on the last setup misses, no new wire
 make final          # filler, database, netlist and GDS, timing after extraction
 make ci-flow        # the stages through placement and the project's own checks
 make early          # sign-off's constraint and tap checks on the placed database
@@ -39,12 +42,14 @@ default).
 | `synth.tcl`, `flops.v` | Yosys script and the flop map |
 | `yotei_dmap/closing.tcl` | Settings from the clock tree on: corners, tree, repair, routing, filler and layout |
 | `floorplan.tcl`, `global_place.tcl`, `place.tcl` | Stage scripts through placement |
-| `cts.tcl`, `route.tcl`, `final.tcl` | Stage scripts from the clock tree on |
+| `cts.tcl`, `hold.tcl`, `route.tcl`, `eco.tcl`, `vt_swap.tcl`, `final.tcl` | Stage scripts from the clock tree on |
+| `extract.tcl` | Parasitics of a routed database in a session of its own, for the ECO and the threshold swap |
+| `yotei_dmap/eco.tcl`, `yotei_dmap/vt_swap.tcl` | Settings and repairs of the ECO and threshold-swap stages |
 | `lib.tcl`, `checks.tcl` | Procedures shared by the stages, and the checks that stop them |
 | `closing.tcl` | Procedures shared from the clock tree on: two corners, SRAM clock pins, reports |
 | `report_modes.tcl` | Timing of one mode on a stage's database (`make report-modes REPORT_STAGE=cts`) |
 | `stream.py` | KLayout script that writes the GDS |
-| `libs.py` | Run-time copies of the slow- and fast-corner Liberty files |
+| `libs.py` | Run-time copies of the slow- and fast-corner Liberty files; the clock gates' falling CLK to GCLK arc loses its condition, so that a gate held open by SE still passes the clock |
 
 ## Synthesis
 
