@@ -285,3 +285,20 @@ counter's saturation bit and, new in this draw, bit 2 of the gearbox's next
 phase inverted in the sum of the next head mask. ``runs/signoff.csv`` is the
 run's record. The ``rtl`` group read the database as before (6,738 of 6,830
 registers), which is the fault of the check in the pending list.
+
+Release sign-off
+----------------
+
+``signoff run signoff/yotei_dmap.toml --release -j 6`` on the same clone
+and build folder (bc5728f), after the make run:
+
+.. code-block:: text
+
+   FAIL  rtl          3 of 6 items passed, 1486 s
+   PASS  clocks       55 of 55 items passed, 1557 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL yotei_dmap (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other group passed, the record among them. Under the release bars an
+open row counts as a failure, so the fault of the ``rtl`` check, which the
+pending list gives as ``tool:``, fails the release.

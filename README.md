@@ -71,10 +71,12 @@ routing, the ECO and the threshold swap to filler, GDS and extraction, the
 hand-off views with their read-back check, and the project's own checks.
 The decode width is settled at 2 after a second attempt at 4
 (`runs/sizing.rst`). In the release run every sign-off group but `rtl`
-passed, the misses of the run on 3778e5e (shift hold, FF hold, clock slew, slew, port buffers) among them, and so did every own check on the final netlist.
+passed, the misses of the run on 3778e5e (shift hold, FF hold, clock slew,
+slew, port buffers) among them, and so did every own check on the final
+netlist. `runs/signoff.csv` is the release run's record, written by
+sign-off's `--record`.
 
 Open:
-
 
 - `rtl`: the sign-off check pairs each flop named `X_reg` with register `X`
   without inversion, while our QN-only flops carry the inversion on D. A
@@ -85,7 +87,11 @@ Open:
   register, about an hour) stands in: 11,965 of 11,966 points proved on the
   synthesized netlist of 3778e5e, `u_tap.shifting` unproven. It was not run
   again on the release run's netlist.
-- `signoff run --release` on the release run's database: not finished when this commit was written; its verdict goes into `runs/closure_run2.rst`.
+- `signoff run signoff/yotei_dmap.toml --release` on the release run's
+  database ends `SIGNOFF FAIL yotei_dmap (not signed off): 28 passed;
+  failed: rtl`: the release bars take no open row, so the check's fault
+  fails the release (`runs/closure_run2.rst`). The block is released as
+  `v1.0` with that item open.
 - The ECO and threshold-swap stages time `shift` and `capture` only where
   the flow names them: the route stage's setup repair removed the shift hold
   buffers on the scan inputs (`runs/closure_run2.rst`), which the ECO's
