@@ -7,12 +7,12 @@ and the frequency word on the east edge, and APB, TAP, scan, clocks and resets
 on the south edge. The block has its own power mesh on M8 and M9, fed from
 twelve bumps above it, and it uses M1 to M7 for its own routing.
 
-The block is not signed off: the release run on bc5728f (run record
-*Second closure run*) passes every group of sign-off but ``rtl``, whose
+The block is not signed off: the release run, a clean ``make signoff`` of
+ae2c7d8 (run record *Release run*), passes every group of sign-off but ``rtl``, whose
 reading is a fault of the check, as the Open items say. Figures of the
 column "earlier run" come from the clean ``make signoff`` run on ee71b01
 (run record *Clean make signoff*). Newer figures come from the final
-database of the release run on bc5728f and from the views written from it.
+database of the release run and from the views written from it.
 The section Where the figures come from says how each was read.
 
 Views
@@ -233,31 +233,31 @@ the update stages), whose arcs are in the models too.
    * - Clock
      - Corner
      - Insertion, earlier run (ps)
-     - Insertion, release run on bc5728f (ps)
+     - Insertion, release run (ps)
    * - ``clk``
      - SS
      - 257.0 to 402.2
-     - 231.9 to 391.4
+     - 232.6 to 390.8
    * - ``clk``
      - TT
      - 195.9 to 296.5
-     - 177.8 to 300.0
+     - 178.0 to 299.1
    * - ``clk``
      - FF
      - 160.9 to 239.4
-     - 146.0 to 248.4
+     - 146.3 to 247.4
    * - ``pclk``
      - SS
      - 374.4 to 389.0
-     - 351.3 to 373.1
+     - 351.2 to 373.1
    * - ``pclk``
      - TT
      - 277.1 to 288.7
-     - 260.0 to 275.8
+     - 259.9 to 275.8
    * - ``pclk``
      - FF
      - 220.0 to 229.6
-     - 206.5 to 218.9
+     - 206.4 to 218.9
    * - ``tck``
      - SS
      - 121.4 to 139.7
@@ -269,7 +269,7 @@ the update stages), whose arcs are in the models too.
    * - ``tck``
      - FF
      - 74.3 to 88.0
-     - 73.0 to 85.3
+     - 73.1 to 85.2
 
 The earlier run's figures are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the three models written from its final
@@ -283,16 +283,16 @@ latency below.
 
    * - Corner
      - Mean ``clk`` latency of the flops, earlier run (ps)
-     - Release run on bc5728f (ps)
+     - Release run (ps)
    * - SS
      - 395.9, from its clock tree stage, before routing
-     - 351.8
+     - 351.4
    * - TT
      - not recorded
-     - 262.3
+     - 262.1
    * - FF
      - not recorded
-     - 213.3
+     - 213.2
 
 Each timing model describes the block in ``func`` mode at one corner. The
 models leave out the input drivers, which the chip supplies, and the derates
@@ -441,7 +441,7 @@ at 1.25 times it. What the block does not use is the chip's share.
 
    * - Figure
      - Earlier run
-     - Release run on bc5728f
+     - Release run
    * - Workload power
      - 26.87 mW
      - 25.5 mW
@@ -461,7 +461,7 @@ workload with the final netlist and its parasitics. Of the 26.87 mW, the
 twelve SRAMs count 11.33 mW against the 9.6 mW that the specification gives
 them (1.2 mW per 64x256 and 0.6 mW per 256x34), because the run-time Liberty
 copies of that run still held the SRAM leakage. The earlier run's power and
-drop are therefore slightly high. In the release run on bc5728f the SRAMs
+drop are therefore slightly high. In the release run the SRAMs
 count 9.78 mW of the 25.5 mW.
 
 Test access
@@ -507,7 +507,7 @@ faster ``tck`` or a slower ``clk`` needs a larger count.
 .. list-table::
    :header-rows: 1
 
-   * - Simulation from the TAP pins of the final netlist of the release run on bc5728f
+   * - Simulation from the TAP pins of the final netlist of the release run
      - Result
    * - Memory BIST (run record *Final-netlist memory BIST*)
      - All twelve macros pass in 7,123 core cycles against the
@@ -537,10 +537,10 @@ These stand open for integration. Each miss of sign-off or of our own checks
 also stands in the sign-off pending list with its figure.
 
 * The block is not signed off. Sign-off's ``rtl`` check is open in the
-  release run (see below); every other group passes, with setup at +8.9 ps
-  and hold at +2.4 ps at their worst (``shift``, SS), and the port registers
-  within 45.6 ps of the mean arrival against 47.05 ps.
-* Hold inside the block has at least 2.4 ps at SS in ``shift`` and 4.7 ps
+  release run (see below); every other group passes, with setup at +6.3 ps
+  and hold at +1.7 ps at their worst (hold in ``shift``, SS), and the port
+  registers within 44.5 ps of the mean arrival against 47.05 ps.
+* Hold inside the block has at least 1.7 ps at SS in ``shift`` and 3.9 ps
   at FF. Flat timing of a block inside a top has read hold 4 to 6 ps worse
   than the block alone on this kit, so the chip should time the block flat
   or allow that much.
@@ -556,7 +556,8 @@ also stands in the sign-off pending list with its figure.
 * Sign-off's ``rtl`` check reads nearly every register as different from
   the RTL, because it pairs the QN-only flops with their registers in the
   wrong polarity. Our own equivalence check of the synthesized netlist
-  against the RTL stands in and proves every point but ``u_tap.shifting``.
+  against the RTL stands in and proves every point but ``u_tap.shifting``
+  (11,965 of 11,966 on the release run's synthesized netlist).
 
 The open items that do not reach the chip, such as the surviving mutants,
 are listed in the project's README.
@@ -565,8 +566,8 @@ Where the figures come from
 ---------------------------
 
 The figures of the release run come from the final stage of ``make
-signoff THREADS=12 SIGNOFF_ARGS=--record`` on bc5728f
-(``runs/closure_run2.rst``). The insertion delays are the
+signoff THREADS=12 SIGNOFF_ARGS=--record`` on ae2c7d8 from an empty build
+folder (``runs/release_run.rst``). The insertion delays are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rising, of the
 three models that ``flow/handoff.tcl`` wrote from it. The mean latencies,
 the workload power and the drop are sign-off's ``clock_arrival``, ``power``

@@ -153,7 +153,7 @@ record of each run is the file named in the first column.
      - 0 (router), 0 (deck)
      - 45,098
      - 6,376
-   * - :doc:`closure_run2`, release run
+   * - :doc:`closure_run2`, bc5728f
      - ``make signoff THREADS=12`` on bc5728f, stages through ``eco`` reused
        from the run above
      - Threshold swap, sign-off in all five modes, verdict OPEN (27 checks
@@ -165,3 +165,16 @@ record of each run is the file named in the first column.
      - 0 (router), 0 (deck)
      - 45,099
      - 6,376
+   * - :doc:`release_run`
+     - ``make signoff THREADS=12`` on a clean clone of ae2c7d8 with an empty
+       build folder, then ``signoff run --release``
+     - Every stage to GDS, sign-off in all five modes, verdict OPEN (27
+       checks pass, ``rtl`` open as a fault of the check); the release
+       sign-off fails on ``rtl`` alone
+     - +6.3 (all four modes, SS)
+     - 0.0
+     - +1.7 (``shift``, SS), +3.9 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 45,100
+     - 6,377

@@ -16,13 +16,13 @@ and ``tck`` at 20 ns, once as it is (``make check-bist``) and once with read dat
    * - Netlist
      - ``build/yotei_dmap/final/yotei_dmap.v``
    * - Run
-     - make signoff on bc5728f
+     - make signoff on ae2c7d8
    * - Stage key
-     - ``e57ea1b2c690cbd25fb861325a8648a3b4e8cf2258335a32d40181203c24250c`` (``inputs.sha256`` of the stage folder)
+     - ``491046b63448d022b4563bf2d2e8925e250b6f694a2eade4f29d94136c962329`` (``inputs.sha256`` of the stage folder)
    * - Netlist SHA-256
-     - ``b04e75694596f443648545e3b9e2a90ab0cd141e9ff8e88a20510b43ff0d990c``
+     - ``d49ccb0f35b1141b733aa70059d213c4463d5ba7e9a7efccec3b7c0484cececa``
    * - Checkout
-     - ``bc5728fe8cd750e5d7e8b41f58197d8070ce4706``
+     - ``ae2c7d811ccda6ee545ee4530abd3fc9c321b641 with uncommitted changes``
 
 .. list-table::
    :header-rows: 1
