@@ -4,15 +4,25 @@ source flow/yotei_dmap/setup.tcl
 
 set out_dir $build_dir/synth
 set rtl_files $::env(RTL_FILES)
-set decode_width $::env(DECODE_WIDTH)
 file mkdir $out_dir
+
+# A small design through the same synthesis (tests/cases/flop_polarity)
+# names its own top and leaves the decoder width out; the block never sets
+# SYNTH_TOP.
+if {[info exists ::env(SYNTH_TOP)]} {
+  set design $::env(SYNTH_TOP)
+  set top_args {}
+} else {
+  set top_args [list -G DECODE_WIDTH=$::env(DECODE_WIDTH)]
+}
+set flop_map [expr {[info exists ::env(FLOP_MAP)] ? $::env(FLOP_MAP) : "flow/flops.v"}]
 
 # Cells and macros as black boxes
 foreach lib [concat [list $synth_flop_lib $synth_logic_lib] $macro_libs] {
   read_liberty -lib -ignore_miss_dir -setattr blackbox $lib
 }
 
-read_slang --top $design -G DECODE_WIDTH=$decode_width --ignore-assertions \
+read_slang --top $design {*}$top_args --ignore-assertions \
   --keep-hierarchy --compat=vcs -D SYNTHESIS {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
@@ -49,7 +59,7 @@ foreach pattern [concat $dont_use $synth_dont_use] {
 }
 dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFF_N_ 01 -cell \$_DFF_PN0_ 01 -cell \$_DFF_PN1_ 01 \
   -cell \$_DFF_NN0_ 01 -cell \$_DFF_NN1_ 01 -cell \$_DFFSR_PNN_ 01 -cell \$_DFFSR_NNN_ 01
-techmap -map flow/flops.v
+techmap -map $flop_map
 simplemap
 dfflibmap -liberty $synth_flop_lib {*}$dont_use_args
 opt

@@ -2,9 +2,14 @@ include = ["signoff/yotei_dmap.limits.toml", "signoff/yotei_dmap.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# The database of another stage can be judged while working, for example
+# signoff run signoff/yotei_dmap.toml --only rtl -D stage=place
+[vars]
+stage = "final"
+
 [files]
 synth = "build/yotei_dmap/synth/yotei_dmap.v"
-odb = "build/yotei_dmap/final/yotei_dmap.odb"
+odb = "build/yotei_dmap/$stage/yotei_dmap.odb"
 gds = "build/yotei_dmap/final/yotei_dmap.gds"
 
 [[macro]]

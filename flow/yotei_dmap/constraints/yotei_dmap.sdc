@@ -31,15 +31,17 @@ set_case_analysis [expr {$mode in {shift capture}}] [get_ports test_mode]
 set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
 
 # BIST multiplexers. Every stage of the two enable synchronizers in u_mbist
-# carries the enable, and the last drives in_sel and eg_sel. In tap mode they
-# are left free, so that a TAP write that switches them is timed.
+# carries the enable, and the last drives in_sel and eg_sel. Each flop holds
+# its register's value and puts out the complement on QN, so the case values
+# on QN are the enable's complement. In tap mode they are left free, so that
+# a TAP write that switches them is timed.
 set bist_enables [get_pins {u_mbist.u_in_enable_sync.stage*/QN u_mbist.u_eg_enable_sync.stage*/QN}]
 if {$mode eq "mbist"} {
   # mbist mode runs March C- with both BIST multiplexers switched to BIST
-  set_case_analysis 1 $bist_enables
+  set_case_analysis 0 $bist_enables
 } elseif {$mode ne "tap"} {
   # functional and scan modes keep both BIST multiplexers on the datapath
-  set_case_analysis 0 $bist_enables
+  set_case_analysis 1 $bist_enables
 }
 
 # Drivers and loads
