@@ -110,9 +110,9 @@ check-handoff-bad:
 	  $(HANDOFF_CHECK) > $(CHECKS_DIR)/handoff-bad/check.log 2>&1
 	grep "FAIL pins: .*rx_data\[5\] missing from LEF" $(CHECKS_DIR)/handoff-bad/check.log
 
-# RTL against the synthesized netlist, register by register with scan_en low.
-# It stands in for sign-off's rtl check, which pairs the QN-only flops with
-# their registers in the wrong polarity; it takes about an hour.
+# RTL against the synthesized netlist, register by register with scan_en low:
+# the project's own second reading beside sign-off's rtl check. It takes
+# about an hour.
 RTL_EQUIV_NETLIST ?= $(or $(BUILD_DIR),build/yotei_dmap)/synth/yotei_dmap.v
 RTL_EQUIV := REGISTER_MAP=flow/yotei_dmap/rtl_equiv.map timeout 150m yosys -q -c scripts/rtl_equiv.tcl
 
