@@ -530,23 +530,58 @@ task automatic bist_session(bit open_network, logic [19:0] first_capture, output
   end
 endtask
 
-// Egress runs stopped by trst_n on consecutive core cycles
-// Only the egress SIB is open, so the path is 13 bits: V[0] the egress SIB,
-// V[11:1] the egress TDR and V[12] the closed ingress SIB. Each scan reads the
-// status that the previous stopped run left and starts the next run.
-task automatic bist_stop_sweep(int first_offset, int last_offset);
+// Runs stopped by trst_n on consecutive core cycles, for one controller
+// with only its SIB open. The path runs tdi, ingress TDR, ingress SIB,
+// egress TDR, egress SIB, tdo, so with the egress SIB open it is 13 bits:
+// V[0] the egress SIB, V[11:1] the egress TDR and V[12] the closed ingress
+// SIB; with the ingress SIB open it is 9 bits: V[0] the closed egress SIB,
+// V[1] the ingress SIB and V[8:2] the ingress TDR. Each scan reads the
+// status that the previous stopped run left and starts the next run. The
+// status must show no FAIL and the write bits cleared. An egress run in the
+// swept window must not read DONE either. An ingress sweep reaches the end
+// of the run, so from some stop on the run has finished and reads DONE: from
+// there on every later stop must read it too, and the bench prints where
+// that begins.
+task automatic bist_stop_sweep(bit ingress, int first_offset, int last_offset);
   logic [3:0]   captured;
   logic [255:0] data_out;
+  int           length;
+  logic [19:0]  open_sib;
+  logic [12:0]  run_value;
+  logic [12:0]  idle_value;
+  logic [12:0]  done_mask;
+  logic [12:0]  status;
+  int           first_done;
+  string        name;
 
+  length     = ingress ? 9 : 13;
+  open_sib   = ingress ? 20'h2 : 20'h1;
+  run_value  = ingress ? 13'h000E : 13'h0007;
+  idle_value = ingress ? 13'h0002 : 13'h0001;
+  done_mask  = ingress ? 13'h0010 : 13'h0008;
+  name       = ingress ? "ingress" : "egress";
+  first_done = -1;
   bist_window = 1'b1;
   for (int offset = first_offset; offset <= last_offset + 1; offset++) begin
     tap_move(1'b0);
     tap_shift_ir(4'b1000, captured);
-    ijtag_scan(2, 20'h1, 20'h0, "open the egress SIB");
-    tap_shift_dr(13, (offset <= last_offset) ? 256'h0007 : 256'h0001, data_out);
-    if (offset > first_offset && data_out[12:0] !== 13'h0001) begin
-      report_error($sformatf("egress status reads 0x%04h after a run stopped %0d cycles after its update, expected 0x0001",
-                             data_out[12:0], offset - 1));
+    ijtag_scan(2, open_sib, 20'h0, $sformatf("open the %s SIB", name));
+    tap_shift_dr(length, (offset <= last_offset) ? 256'(run_value) : 256'(idle_value), data_out);
+    status = data_out[12:0] & 13'((1 << length) - 1);
+    if (offset > first_offset) begin
+      if ((status & ~done_mask) !== idle_value) begin
+        report_error($sformatf("%s status reads 0x%04h after a run stopped %0d cycles after its update, expected 0x%04h%s",
+                               name, status, offset - 1, idle_value, ingress ? " with or without DONE" : ""));
+      end else if ((status & done_mask) != 0) begin
+        if (!ingress) begin
+          report_error($sformatf("egress status reads DONE after a run stopped %0d cycles after its update", offset - 1));
+        end else if (first_done < 0) begin
+          first_done = offset - 1;
+        end
+      end else if (first_done >= 0) begin
+        report_error($sformatf("%s status reads DONE after a stop %0d cycles after the update, but not after one at %0d",
+                               name, first_done, offset - 1));
+      end
     end
     if (offset > last_offset) begin
       break;
@@ -560,6 +595,10 @@ task automatic bist_stop_sweep(int first_offset, int last_offset);
     @(negedge tck);
     #2.0;
     trst_n = 1'b1;
+  end
+  if (ingress) begin
+    $display("%s runs stopped %0d to %0d cycles after the update: DONE without FAIL from a stop at %0d cycles on, neither before",
+             name, first_offset, last_offset, first_done);
   end
   wait_cycles(12);
   bist_window = 1'b0;
@@ -669,7 +708,12 @@ task automatic test_bist();
   // read never reaches the macros, so its compare would see the 0 that the
   // last write of M1 left in the read port against an expected 1.
   report_step("runs stopped by trst_n");
-  bist_stop_sweep(1022, 1030);
+  bist_stop_sweep(1'b0, 1022, 1030);
+  // Every stop of an ingress run, from its update to its last cycle
+  report_step("ingress runs stopped by trst_n");
+  tap_reset_by_tms();
+  watchdog_cycles = cycle + 1200000;
+  bist_stop_sweep(1'b1, 0, 919);
   if (!rx_ready) begin
     report_error("rx_ready low after the stopped runs");
   end
