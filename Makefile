@@ -14,7 +14,8 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$
 export RTL_FILES
 
 STAGE     := $(PYTHON) flow/stage.py
-OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
+# OpenROAD in a fixed environment, so that a stage repeats exactly
+OPENROAD  := $(PYTHON) flow/openroad_env.py -no_init -no_splash -exit -threads $(THREADS)
 SETUP     := flow/yotei_dmap/setup.tcl
 LIB_DIR   := $(BUILD_DIR)/lib
 LIBS_DONE := $(LIB_DIR)/fakeram7_256x34.lib
@@ -38,18 +39,18 @@ libs:
 	  $(PYTHON) flow/libs.py $(FLOW_HOME)/platforms/asap7 $(LIB_DIR)
 
 synth: libs
-	$(STAGE) $(BUILD_DIR)/synth --inputs $(RTL_FILES) flow/synth.tcl $(SETUP) $(LIBS_DONE) \
+	$(STAGE) $(BUILD_DIR)/synth --inputs $(RTL_FILES) flow/synth.tcl flow/flops.v $(SETUP) $(LIBS_DONE) \
 	  --env DECODE_WIDTH RTL_FILES --outputs $(SYNTH_V) -- \
 	  yosys -q -l $(BUILD_DIR)/synth/yosys.log -c flow/synth.tcl
 
-FLOOR_INPUTS := flow/floorplan.tcl flow/lib.tcl flow/checks.tcl $(SETUP) flow/yotei_dmap/scan.tcl \
+FLOOR_INPUTS := flow/floorplan.tcl flow/lib.tcl flow/checks.tcl flow/openroad_env.py $(SETUP) flow/yotei_dmap/scan.tcl \
   flow/yotei_dmap/floorplan.tcl flow/yotei_dmap/pdn.tcl flow/yotei_dmap/bumps.tcl $(SDC_FILES)
 
 floorplan: synth
 	$(STAGE) $(BUILD_DIR)/floorplan --inputs $(SYNTH_V) $(BUILD_DIR)/synth/$(DESIGN).instances $(FLOOR_INPUTS) --outputs $(FLOOR_ODB) -- \
 	  $(OPENROAD) flow/floorplan.tcl
 
-OR_INPUTS := flow/lib.tcl flow/checks.tcl $(SETUP) $(SDC_FILES)
+OR_INPUTS := flow/lib.tcl flow/checks.tcl flow/openroad_env.py $(SETUP) $(SDC_FILES)
 
 global_place: floorplan
 	$(STAGE) $(BUILD_DIR)/global_place --inputs $(FLOOR_ODB) flow/global_place.tcl $(SCAN_TCL) $(OR_INPUTS) \
@@ -101,11 +102,20 @@ eco: route
 
 # Threshold swap of the logic on the last setup misses, which keeps every
 # wire, on parasitics extracted in a session of its own
+# The swaps are then timed in the other modes, one session each, and those
+# that break hold in one of them are undone.
+VT_CHECK_MODES := func shift capture mbist
+
 vt_swap: eco
-	$(STAGE) $(BUILD_DIR)/vt_swap --inputs $(ECO_ODB) flow/vt_swap.tcl flow/yotei_dmap/vt_swap.tcl flow/extract.tcl $(CLOSING_INPUTS) \
+	$(STAGE) $(BUILD_DIR)/vt_swap --inputs $(ECO_ODB) flow/vt_swap.tcl flow/vt_check.tcl flow/vt_undo.tcl \
+	  flow/yotei_dmap/vt_swap.tcl flow/extract.tcl $(CLOSING_INPUTS) \
 	  --outputs $(VT_ODB) $(BUILD_DIR)/vt_swap/$(DESIGN).scan_chains -- sh -c \
-	  'EXTRACT_SOURCE=eco EXTRACT_SPEF=$(BUILD_DIR)/vt_swap/eco.spef $(OPENROAD) flow/extract.tcl && \
-	   VT_SPEF=$(BUILD_DIR)/vt_swap/eco.spef $(OPENROAD) flow/vt_swap.tcl'
+	  'rm -f $(BUILD_DIR)/vt_swap/undo_*.txt $(BUILD_DIR)/vt_swap/vt_check.rpt && \
+	   EXTRACT_SOURCE=eco EXTRACT_SPEF=$(BUILD_DIR)/vt_swap/eco.spef $(OPENROAD) flow/extract.tcl && \
+	   VT_SPEF=$(BUILD_DIR)/vt_swap/eco.spef $(OPENROAD) flow/vt_swap.tcl && \
+	   for mode in $(VT_CHECK_MODES); do \
+	     MODE=$$mode VT_SPEF=$(BUILD_DIR)/vt_swap/eco.spef $(OPENROAD) flow/vt_check.tcl || exit 1; done && \
+	   VT_SPEF=$(BUILD_DIR)/vt_swap/eco.spef $(OPENROAD) flow/vt_undo.tcl'
 
 final: vt_swap
 	$(STAGE) $(BUILD_DIR)/final --inputs $(VT_ODB) flow/final.tcl flow/stream.py $(CLOSING_INPUTS) \
@@ -124,23 +134,25 @@ handoff: final
 	  --outputs $(HANDOFF_VIEWS) -- env HANDOFF_SOURCE=$(BUILD_DIR)/final HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(OPENROAD) flow/handoff.tcl
 
-# Sign-off, then the own checks on the final netlist and on the figures of
-# that run. Every step runs, and the target fails if any of them does.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# The hand-off views and the own checks on the final netlist, then sign-off,
+# then the own checks on the figures of that run. Every step runs, and the
+# target fails if any of them does. SIGNOFF_ARGS=--record writes the run's
+# figures to runs/signoff.csv; the hand-off manifest and the final-netlist
+# records are written before that, so that they name the checkout as it was.
 SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) check-handoff || status=1; \
 	$(MAKE) checks NETLIST=$(BUILD_DIR)/final/$(DESIGN).v || status=1; \
 	$(MAKE) check-scan NETLIST=$(BUILD_DIR)/final/$(DESIGN).v \
 	  SCAN_CHAINS=$(BUILD_DIR)/final/$(DESIGN).scan_chains || status=1; \
 	$(MAKE) check-pdl NETLIST=$(BUILD_DIR)/final/$(DESIGN).v || status=1; \
-	$(MAKE) check-bench-figures check-macro-power || status=1; \
 	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) check-handoff || status=1; \
 	$(MAKE) record-results NETLIST=$(BUILD_DIR)/final/$(DESIGN).v \
 	  RECORD_RUN="make signoff on $$(git rev-parse --short HEAD)" || status=1; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-bench-figures check-macro-power || status=1; \
 	exit $$status
 
 # Project checks on the placed database

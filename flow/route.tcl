@@ -22,7 +22,10 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route/congestion_repair.rpt
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
+# Setup repair keeps every buffer: removing one can take back the hold
+# buffers that the hold stage put on the scan inputs in shift, a mode that
+# this session does not time
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 global_route -start_incremental
 detailed_placement

@@ -151,6 +151,7 @@ proc log_line {line} {
 # earliest port register further before the mean, and beyond the bound, is
 # undone.
 set swapped_buffers {}
+set swapped_cells {}
 for {set level 0} {$level <= $vt_swap_clock_levels} {incr level} {
   set offsets [port_offsets]
   set late {}
@@ -190,6 +191,7 @@ for {set level 0} {$level <= $vt_swap_clock_levels} {incr level} {
   dict for {name why} $buffers {
     log_line "vt_swap clock buffer $name to SLVT, for $why after the clk mean"
     lappend swapped_buffers $name
+    lappend swapped_cells [list [string map {\\ {}} $name] $clock_buffer]
   }
 }
 set latest 0
@@ -225,6 +227,9 @@ for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
     break
   }
   incr total [dict size $candidates]
+  dict for {name cell} $candidates {
+    lappend swapped_cells [list $name $cell]
+  }
   set line [format "vt_swap round %d: %d cells to SLVT, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
               $round [dict size $candidates] $setup $new_setup $hold $new_hold]
   puts $line
@@ -234,6 +239,13 @@ for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
   set setup $new_setup
   set hold $new_hold
 }
+
+# The swaps, for the sessions that time the other modes (flow/vt_check.tcl)
+set handle [open $out_dir/swaps.txt w]
+foreach name $swapped_cells {
+  puts $handle $name
+}
+close $handle
 
 report_corners "$mode after_vt_swap" $report
 check_placement -verbose
