@@ -165,11 +165,12 @@ record of each run is the file named in the first column.
      - 0 (router), 0 (deck)
      - 45,099
      - 6,376
-   * - :doc:`release_run`
+   * - :doc:`release_run_v1_0`
      - ``make signoff THREADS=12`` on a clean clone of ae2c7d8 with an empty
        build folder, then ``signoff run --release``
      - Every stage to GDS, sign-off in all five modes, verdict OPEN (27
-       checks pass, ``rtl`` open as a fault of the check); the release
+       checks pass, ``rtl`` open, then put down to the check and later found
+       to be the flow's flop polarity, :doc:`flop_polarity`); the release
        sign-off fails on ``rtl`` alone
      - +6.3 (all four modes, SS)
      - 0.0
