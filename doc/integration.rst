@@ -7,9 +7,9 @@ and the frequency word on the east edge, and APB, TAP, scan, clocks and resets
 on the south edge. The block has its own power mesh on M8 and M9, fed from
 twelve bumps above it, and it uses M1 to M7 for its own routing.
 
-The block is not signed off: the release run, a clean ``make signoff`` of
-ae2c7d8 (run record *Release run*), passes every group of sign-off but ``rtl``, whose
-reading is a fault of the check, as the Open items say. Figures of the
+The block is signed off: the release run, a clean ``make signoff`` of
+2494b64 (run record *Release run of v1.1*), passes every group of sign-off,
+and sign-off's release check passes on its database. Figures of the
 column "earlier run" come from the clean ``make signoff`` run on ee71b01
 (run record *Clean make signoff*). Newer figures come from the final
 database of the release run and from the views written from it.
@@ -237,39 +237,39 @@ the update stages), whose arcs are in the models too.
    * - ``clk``
      - SS
      - 257.0 to 402.2
-     - 232.6 to 390.8
+     - 227.4 to 361.7
    * - ``clk``
      - TT
      - 195.9 to 296.5
-     - 178.0 to 299.1
+     - 172.7 to 281.9
    * - ``clk``
      - FF
      - 160.9 to 239.4
-     - 146.3 to 247.4
+     - 141.5 to 237.9
    * - ``pclk``
      - SS
      - 374.4 to 389.0
-     - 351.2 to 373.1
+     - 351.6 to 399.7
    * - ``pclk``
      - TT
      - 277.1 to 288.7
-     - 259.9 to 275.8
+     - 260.1 to 297.6
    * - ``pclk``
      - FF
      - 220.0 to 229.6
-     - 206.4 to 218.9
+     - 206.4 to 237.8
    * - ``tck``
      - SS
      - 121.4 to 139.7
-     - 118.8 to 137.9
+     - 114.9 to 121.1
    * - ``tck``
      - TT
      - 91.3 to 106.5
-     - 89.5 to 104.3
+     - 81.9 to 86.3
    * - ``tck``
      - FF
      - 74.3 to 88.0
-     - 73.1 to 85.2
+     - 64.2 to 67.7
 
 The earlier run's figures are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the three models written from its final
@@ -286,13 +286,13 @@ latency below.
      - Release run (ps)
    * - SS
      - 395.9, from its clock tree stage, before routing
-     - 351.4
+     - 355.8
    * - TT
      - not recorded
-     - 262.1
+     - 265.0
    * - FF
      - not recorded
-     - 213.2
+     - 214.8
 
 Each timing model describes the block in ``func`` mode at one corner. The
 models leave out the input drivers, which the chip supplies, and the derates
@@ -444,16 +444,16 @@ at 1.25 times it. What the block does not use is the chip's share.
      - Release run
    * - Workload power
      - 26.87 mW
-     - 25.5 mW
+     - 25.3 mW
    * - Block drop at the workload's power, VDD and VSS
      - 1.64%, 1.55%
-     - 2.10%, 1.21%
+     - 1.93%, 1.14%
    * - Block drop at 1.25 times that power
      - 2.05%, 1.94%
-     - 1.25 times the above
+     - 2.41%, 1.43%
    * - Left to the chip at 1.25 times that power
      - 0.95%, 1.06%
-     - 3% less the above
+     - 0.59%, 1.57%
 
 The drop scales linearly with the current, which gives the last two rows. The
 power figure comes from sign-off's power check on the bench's sustained
@@ -462,7 +462,7 @@ twelve SRAMs count 11.33 mW against the 9.6 mW that the specification gives
 them (1.2 mW per 64x256 and 0.6 mW per 256x34), because the run-time Liberty
 copies of that run still held the SRAM leakage. The earlier run's power and
 drop are therefore slightly high. In the release run the SRAMs
-count 9.78 mW of the 25.5 mW.
+count 9.79 mW of the 25.3 mW.
 
 Test access
 -----------
@@ -533,17 +533,14 @@ every run.
 Open items
 ----------
 
-These stand open for integration. Each miss of sign-off or of our own checks
-also stands in the sign-off pending list with its figure.
+These stand open for integration.
 
-* The block is not signed off. Sign-off's ``rtl`` check is open in the
-  release run (see below); every other group passes, with setup at +6.3 ps
-  and hold at +1.7 ps at their worst (hold in ``shift``, SS), and the port
-  registers within 44.5 ps of the mean arrival against 47.05 ps.
-* Hold inside the block has at least 1.7 ps at SS in ``shift`` and 3.9 ps
-  at FF. Flat timing of a block inside a top has read hold 4 to 6 ps worse
-  than the block alone on this kit, so the chip should time the block flat
-  or allow that much.
+* Hold inside the block has at least 1.0 ps in ``shift`` (at TT; 1.1 ps at
+  SS) and 2.3 ps at FF, beyond the 8 ps hold uncertainty. Flat timing of a
+  block inside a top has read hold 4 to 6 ps worse than the block alone on
+  this kit, so the chip should time the block flat or allow that much.
+* Setup has +6.7 ps at SS in the at-speed modes, and the port registers lie
+  within 39.4 ps of the mean ``clk`` arrival against 47.05 ps.
 * The SRAMs have a typical timing view only and are empty in the GDS, so
   every SRAM timing figure is an estimate and the chip's DRC and LVS see the
   macros as black boxes.
@@ -553,11 +550,10 @@ also stands in the sign-off pending list with its figure.
 * The IDCODE manufacturer field is a placeholder.
 * The ICL and PDL are checked by our own replay on the netlist, not yet by
   an IEEE 1687 tool.
-* Sign-off's ``rtl`` check reads nearly every register as different from
-  the RTL, because it pairs the QN-only flops with their registers in the
-  wrong polarity. Our own equivalence check of the synthesized netlist
-  against the RTL stands in and proves every point but ``u_tap.shifting``
-  (11,965 of 11,966 on the release run's synthesized netlist).
+* A rerun of the same commit does not repeat the layout exactly, because
+  the clock tree stage's mirroring step does not, so views rebuilt from the
+  committed files can differ from the released ones by a few picoseconds.
+  Use the views of the release run.
 
 The open items that do not reach the chip, such as the surviving mutants,
 are listed in the project's README.
@@ -566,12 +562,13 @@ Where the figures come from
 ---------------------------
 
 The figures of the release run come from the final stage of ``make
-signoff THREADS=12 SIGNOFF_ARGS=--record`` on ae2c7d8 from an empty build
+signoff THREADS=12 SIGNOFF_ARGS=--record`` on 2494b64 from an empty build
 folder (``runs/release_run.rst``). The insertion delays are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rising, of the
-three models that ``flow/handoff.tcl`` wrote from it. The mean latencies,
-the workload power and the drop are sign-off's ``clock_arrival``, ``power``
-and ``ir`` figures of that run.
+three models that ``flow/handoff.tcl`` wrote from it, as printed by
+``python3 scripts/clock_insertion.py build/yotei_dmap/handoff``. The mean
+latencies, the workload power and the drop are sign-off's
+``clock_arrival``, ``power`` and ``ir`` figures of that run.
 
 The BIST and TAP results are written from a final netlist with
 ``make record-results`` after ``check-bist``, ``check-bist-stuck`` and

@@ -157,7 +157,8 @@ record of each run is the file named in the first column.
      - ``make signoff THREADS=12`` on bc5728f, stages through ``eco`` reused
        from the run above
      - Threshold swap, sign-off in all five modes, verdict OPEN (27 checks
-       pass, ``rtl`` open as a fault of the check)
+       pass, ``rtl`` open, then read as a fault of the check; the cause was
+       the flow's flop polarity, :doc:`flop_polarity`)
      - +8.9 (all four modes, SS)
      - 0.0
      - +2.4 (``shift``, SS), +4.7 (FF)
@@ -179,3 +180,28 @@ record of each run is the file named in the first column.
      - 0 (router), 0 (deck)
      - 45,100
      - 6,377
+   * - :doc:`release_run`
+     - ``make signoff THREADS=12`` on a clean clone of 2494b64 with an empty
+       build folder, flops mapped with the inversion on QN, then ``signoff
+       run --release``
+     - Every stage to GDS, sign-off in all five modes, verdict PASS (28
+       checks pass); the release sign-off passes
+       (29 checks)
+     - +6.7 (all four modes, SS)
+     - 0.0
+     - +1.0 (``shift``, TT), +2.3 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 43,338
+     - 6,254
+
+Records that are not flow runs of the whole block:
+
+* :doc:`flop_polarity`: the three-register case through the flow's
+  synthesis, checked by sign-off's ``rtl`` with the old flop mapping, the
+  new one, and the new one with a broken register.
+* :doc:`repeatable_runs`: where two runs of the same inputs part, what the
+  OpenROAD wrapper pins, and what it does not.
+* :doc:`final_netlist_bist`, :doc:`final_netlist_tap`: the BIST and TAP
+  checks on the release run's final netlist, written by ``make
+  record-results``.

@@ -16,13 +16,13 @@ and ``tck`` at 20 ns, once as it is (``make check-bist``) and once with read dat
    * - Netlist
      - ``build/yotei_dmap/final/yotei_dmap.v``
    * - Run
-     - make signoff on ae2c7d8
+     - make signoff on 2494b64
    * - Stage key
-     - ``491046b63448d022b4563bf2d2e8925e250b6f694a2eade4f29d94136c962329`` (``inputs.sha256`` of the stage folder)
+     - ``365b29f6602f5e942dc8e0c085b061608cfaabf0cfff11911b67a98e03ae3740`` (``inputs.sha256`` of the stage folder)
    * - Netlist SHA-256
-     - ``d49ccb0f35b1141b733aa70059d213c4463d5ba7e9a7efccec3b7c0484cececa``
+     - ``68f1dc52e07bf0c7d2f00257e5998a755cf0212dcfa57e4dd526a6b355767530``
    * - Checkout
-     - ``ae2c7d811ccda6ee545ee4530abd3fc9c321b641 with uncommitted changes``
+     - ``2494b642085a673a2df4f8944a902054047bb520``
 
 .. list-table::
    :header-rows: 1

@@ -66,3 +66,73 @@ the mirroring-only session gave 9,701 instances twice in each of two build
 folders at different paths, each run with a random extra variable in the
 calling shell. Runs still repeat only for the same inputs, the same
 ``BUILD_DIR`` value and the same thread count.
+
+What it does not pin
+--------------------
+
+The environment is not all that moves the heap. On 2494b64, with the
+wrapper in place, the clock tree stage ran twice from the same placed
+database (the placement of the clean run of 2494b64, copied), at
+``THREADS=12`` and with the same ``BUILD_DIR`` value, once in that run's
+checkout (``/var/cache/yotei_dmap/r8/yotei-dmap``) and once in another
+(``/work/main``). The stage's first database, ``tree.odb``, was identical,
+and its last ``optimize_mirroring`` was not:
+
+.. code-block:: text
+
+   [INFO DPL-0020] Mirrored 13296 instances     (clean run's checkout)
+   [INFO DPL-0020] Mirrored 13294 instances     (the other checkout)
+
+The placement stage alone, run from the same global placement in two more
+checkouts, gave:
+
+.. code-block:: text
+
+   /var/cache/yotei_dmap/p1/y                                 Mirrored 9701, database identical to the clean run's
+   /var/cache/yotei_dmap/p2_<63 characters>/yotei-dmap-checkout  Mirrored 9702
+
+So the absolute path of the checkout, which the process sees only through
+its working folder and the paths that Tcl builds from it, also moves the
+heap, and with it the step's answer.
+
+A trial in those two checkouts gave the OpenROAD process glibc's
+``GLIBC_TUNABLES=glibc.malloc.arena_max=1:glibc.malloc.mmap_threshold=33554432``
+(one allocation arena, no mapped blocks below 32 MiB), through a scratch
+change to the wrapper in those checkouts only. Floorplan, global placement
+and placement then came out byte-identical in both (9,702 mirrored in
+each), but the clock tree stage still did not: both mirrored 13,295
+instances, with the same netlist, and two hold buffers (``hold4088``,
+``hold6955``) were mirrored in one and not in the other. The allocator
+setting narrows the difference and does not remove it, so it is not in the
+flow.
+
+The stage then ran a second time in ``/work/main``, the same checkout,
+build folder, environment and thread count as its first run there, after
+the first run's results had been moved aside. ``tree.odb`` was again
+identical, and the last mirroring gave a third answer:
+
+.. code-block:: text
+
+   [INFO DPL-0020] Mirrored 13294 instances     (/work/main, first run)
+   [INFO DPL-0020] Mirrored 13296 instances     (/work/main, second run)
+   [INFO DPL-0020] Mirrored 13296 instances     (clean run's checkout)
+
+with HPWL after it of 330,410.2, 330,410.6 and 330,410.3 um, and three
+different databases. The logs agree line for line up to that step. So in
+the clock tree stage, where timing repair has added and removed thousands
+of buffers in several threads before it, ``optimize_mirroring`` does not
+repeat even in one checkout. The placement stage, which has no repair
+before it, repeated in every run above made in one checkout and
+environment, and differed only between checkouts.
+
+Where this leaves the flow
+--------------------------
+
+The wrapper stays: it removed the environment's part, which was the cause
+of the placement stage's difference. The clock tree stage is not
+repeatable at 12 threads, so two runs of the same commit can still end a
+few picoseconds apart, as the two clean runs of v1.0 did. Making it
+repeat needs a mirroring step that visits instances in a fixed order, such
+as an own pass in name order in place of ``optimize_mirroring``, or none
+after repair; either changes the placement of every later stage and needs a
+closure run of its own. That is open.
