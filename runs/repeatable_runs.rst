@@ -91,9 +91,10 @@ checkouts, gave:
    /var/cache/yotei_dmap/p1/y                                 Mirrored 9701, database identical to the clean run's
    /var/cache/yotei_dmap/p2_<63 characters>/yotei-dmap-checkout  Mirrored 9702
 
-So the absolute path of the checkout, which the process sees only through
-its working folder and the paths that Tcl builds from it, also moves the
-heap, and with it the step's answer.
+The environment that the wrapper passed was the same in every one of these
+runs, and the working folder was the one thing that differed, so the
+checkout's path moves the step's answer too, presumably through the heap
+as the environment did.
 
 A trial in those two checkouts gave the OpenROAD process glibc's
 ``GLIBC_TUNABLES=glibc.malloc.arena_max=1:glibc.malloc.mmap_threshold=33554432``
@@ -119,11 +120,32 @@ identical, and the last mirroring gave a third answer:
 
 with HPWL after it of 330,410.2, 330,410.6 and 330,410.3 um, and three
 different databases. The logs agree line for line up to that step. So in
-the clock tree stage, where timing repair has added and removed thousands
-of buffers in several threads before it, ``optimize_mirroring`` does not
-repeat even in one checkout. The placement stage, which has no repair
-before it, repeated in every run above made in one checkout and
-environment, and differed only between checkouts.
+the clock tree stage, where timing repair runs before it,
+``optimize_mirroring`` does not repeat even in one checkout. The placement
+stage repeated in every run above made in one checkout and environment;
+between checkouts it sometimes differed.
+
+One thread
+----------
+
+The clock tree stage was then run at one thread (``THREADS=1``, the stage's
+OpenROAD command called directly, so that the placement of the clean run,
+made at 12 threads, stayed its input) in two fresh checkouts of 2494b64
+whose paths have the same length (``/var/cache/yotei_dmap/t1/y`` and
+``/var/cache/yotei_dmap/t2/y``), side by side. Both took about 40 minutes,
+against 25 at 12 threads. ``tree.odb`` was identical to that of the
+12-thread runs, and the two final databases were identical byte for byte:
+
+.. code-block:: text
+
+   [INFO DPL-0020] Mirrored 13295 instances     (t1, THREADS=1)
+   [INFO DPL-0020] Mirrored 13295 instances     (t2, THREADS=1)
+   [INFO DPL-0022] HPWL after           330410.2 u   (both)
+
+Two runs are a small sample, and with paths of one length they do not test
+the path's effect at one thread. They point at the threads of the repair
+steps as what unsettles the heap before the mirroring in the 12-thread
+runs.
 
 Where this leaves the flow
 --------------------------
@@ -132,7 +154,10 @@ The wrapper stays: it removed the environment's part, which was the cause
 of the placement stage's difference. The clock tree stage is not
 repeatable at 12 threads, so two runs of the same commit can still end a
 few picoseconds apart, as the two clean runs of v1.0 did. Making it
-repeat needs a mirroring step that visits instances in a fixed order, such
-as an own pass in name order in place of ``optimize_mirroring``, or none
-after repair; either changes the placement of every later stage and needs a
-closure run of its own. That is open.
+repeat needs the stage at one thread, which repeated in the two runs above
+at 15 more minutes, or a mirroring step that visits instances in a fixed
+order, such as an own pass in name order in place of ``optimize_mirroring``,
+or none after repair. Each changes the placement of every later stage and
+needs a closure run of its own, and the one-thread stage needs more than two
+runs, in checkouts at paths of different lengths, before it is trusted.
+That is open.

@@ -111,8 +111,10 @@ Open:
   same environment (`runs/repeatable_runs.rst`). The placement stage
   repeats within one checkout, and can differ between checkouts at
   different paths. A trial with glibc's allocator held to one arena
-  narrowed the difference and did not remove it. A mirroring step in a
-  fixed order would need a closure run of its own.
+  narrowed the difference and did not remove it. The stage at one thread
+  gave byte-identical databases in two runs (about 40 minutes each,
+  against 25). Either that or a mirroring step in a fixed order would need
+  a closure run of its own.
 - Two mutants survive in the release run's draw, with no test: a BIST RAM
   enable stuck at 1 in idle cycles (`rtl/ydm_sram_256x34.sv:25`), which only
   adds reads that nothing uses, and a counter's saturation bit
