@@ -3,7 +3,10 @@
 DESIGN       := yotei_dmap
 DESIGN_JSON  ?= design.json
 DECODE_WIDTH ?= 2
-THREADS      ?= 4
+# The release's pinned thread count. Each stage's result is a function of its
+# committed inputs and this count; another count builds another layout
+# (runs/repeatable_runs.rst).
+THREADS      ?= 8
 BUILD_DIR    ?= build/$(DESIGN)
 FLOW_HOME    ?= /opt/orfs/flow
 PYTHON       ?= python3
@@ -35,7 +38,8 @@ FINAL_ODB := $(BUILD_DIR)/final/$(DESIGN).odb
 .PHONY: libs synth floorplan global_place place cts hold route eco vt_swap final handoff signoff report-modes drop early check-floorplan check-floorplan-bad test-flow-checks check-bumps ci-flow ci clean
 
 libs:
-	$(STAGE) $(LIB_DIR) --inputs flow/libs.py --env FLOW_HOME --outputs $(LIBS_DONE) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_FF.lib $(LIB_DIR)/fakeram7_256x34_FF.lib -- \
+	$(STAGE) $(LIB_DIR) --inputs flow/libs.py --env FLOW_HOME --outputs $(LIBS_DONE) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_FF.lib \
+	  $(LIB_DIR)/fakeram7_256x34_FF.lib $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_TT.lib $(LIB_DIR)/fakeram7_256x34_TT.lib -- \
 	  $(PYTHON) flow/libs.py $(FLOW_HOME)/platforms/asap7 $(LIB_DIR)
 
 synth: libs
@@ -156,18 +160,27 @@ signoff: final
 	exit $$status
 
 # Project checks on the placed database
+# (utilization on the globally placed one, and the routed figure printed
+# beside it once the final stage has run)
 check-floorplan: place
-	DATABASE=$(PLACE_ODB) SETTINGS=$(SETUP) $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$(PLACE_ODB) UTILIZATION_DATABASE=$(GLOBAL_ODB) ROUTED_DATABASE=$(FINAL_ODB) SETTINGS=$(SETUP) \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # The same check must reject settings that plan the lo macros unmirrored,
-# and chains that end or meet a lockup latch on a synchronizer's first stage
+# an outline whose utilization misses the target, and chains that end or
+# meet a lockup latch on a synchronizer's first stage
 check-floorplan-bad: place
-	! DATABASE=$(PLACE_ODB) SETTINGS=scripts/fixtures/bad_orientation.tcl \
+	! DATABASE=$(PLACE_ODB) UTILIZATION_DATABASE=$(GLOBAL_ODB) SETTINGS=scripts/fixtures/bad_orientation.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/check_floorplan_bad.log 2>&1
 	grep "FAIL macro_orientation" $(BUILD_DIR)/place/check_floorplan_bad.log
+	DATABASE=$(GLOBAL_ODB) BAD_DATABASE=$(BUILD_DIR)/place/bad_outline.odb \
+	  $(OPENROAD) scripts/fixtures/bad_outline.tcl
+	! DATABASE=$(PLACE_ODB) UTILIZATION_DATABASE=$(BUILD_DIR)/place/bad_outline.odb SETTINGS=$(SETUP) \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/check_floorplan_bad_outline.log 2>&1
+	grep "FAIL utilization" $(BUILD_DIR)/place/check_floorplan_bad_outline.log
 	DATABASE=$(PLACE_ODB) BAD_DATABASE=$(BUILD_DIR)/place/bad_chain_ends.odb \
 	  $(OPENROAD) scripts/fixtures/bad_chain_ends.tcl
-	! DATABASE=$(BUILD_DIR)/place/bad_chain_ends.odb SETTINGS=$(SETUP) \
+	! DATABASE=$(BUILD_DIR)/place/bad_chain_ends.odb UTILIZATION_DATABASE=$(GLOBAL_ODB) SETTINGS=$(SETUP) \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/place/check_floorplan_bad_chain.log 2>&1
 	grep "chain 0 ends on the synchronizer stage" $(BUILD_DIR)/place/check_floorplan_bad_chain.log
 	grep "drives a lockup latch from the synchronizer stage" $(BUILD_DIR)/place/check_floorplan_bad_chain.log

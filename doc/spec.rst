@@ -495,3 +495,12 @@ Sizes and margins
    * - BIST program
      - :doc:`test`, egress run of 3,588 core cycles
      - about 7,300 of the 50,000 core cycles allowed
+   * - Hold margin of the block
+     - Flat timing of a block inside a top on this kit reads hold 4 to 6 ps
+       worse than the block alone ('signoff help closing', asap7 at 20,000
+       cells and more); the block keeps the 6 ps itself, beyond the 8 ps hold
+       uncertainty, in every mode at SS, TT and FF. The ECO stage mends hold
+       to 8 ps in the flow's own reading at all three corners, 2 ps for what
+       sign-off may read differently (``flow/yotei_dmap/eco.tcl``)
+     - sign-off's worst hold slack at least +6 ps (``[[goal]]`` on
+       ``hold_slack_ns`` in the sign-off configuration)

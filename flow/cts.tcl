@@ -660,8 +660,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 global_connect
+# No optimize_mirroring: its gain (0.8 to 1.1% of HPWL) is lost at the
+# next detailed_placement, and its answer followed memory addresses
+# (flow/place.tcl, runs/repeatable_runs.rst)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

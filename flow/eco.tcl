@@ -18,6 +18,8 @@ set mode $::env(MODE)
 # register nearest the mean clock arrival, and with the placement estimate
 # that register lay about 50 ps later than with the routed wires, which hid
 # the shift hold misses from the scan inputs that sign-off then found.
+# Slow, typical and fast corners, as sign-off times the routed block
+set corner_libs $routed_corner_libs
 read_corner_views
 read_db $build_dir/$::env(ECO_SOURCE)/$design.odb
 foreach corner [dict keys $corner_libs] {

@@ -14,8 +14,10 @@ report_hold_classes "$mode before_repair" $build_dir/hold/corners.rpt $hold_marg
 unset_dont_use [get_lib_cells $fast_vt_cells]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 global_connect
+# No optimize_mirroring: its gain (0.8 to 1.1% of HPWL) is lost at the
+# next detailed_placement, and its answer followed memory addresses
+# (flow/place.tcl, runs/repeatable_runs.rst)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

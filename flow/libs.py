@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run-time copies of the slow- and fast-corner cell views and the two SRAM views."""
+"""Run-time copies of the slow-, typical- and fast-corner cell views and the two SRAM views."""
 
 import argparse
 import gzip
@@ -112,11 +112,14 @@ def main():
                 logic.append(text)
         (args.out / f"asap7sc7p5t_LOGIC_{vt}_SS.lib").write_text(merged(logic))
 
-    # Fast corner, for hold repair from the clock tree on
-    for vt in VT_FLAVORS:
-        for group in CELL_GROUPS:
-            text = open_clock_gates(unpack(cell_source(lib_dir, group, vt, "FF")), f"{group} {vt} FF")
-            (args.out / f"asap7sc7p5t_{group}_{vt}_FF.lib").write_text(text)
+    # Fast corner, for hold repair from the clock tree on, and the typical
+    # corner, which the stages on the routed database time as well, because
+    # sign-off times it and hold there is not always between the other two
+    for corner in ("FF", "TT"):
+        for vt in VT_FLAVORS:
+            for group in CELL_GROUPS:
+                text = open_clock_gates(unpack(cell_source(lib_dir, group, vt, corner)), f"{group} {vt} {corner}")
+                (args.out / f"asap7sc7p5t_{group}_{vt}_{corner}.lib").write_text(text)
 
     for macro in MACROS:
         text = without_internal_power((lib_dir / f"{macro}.lib").read_text())
@@ -126,12 +129,14 @@ def main():
             raise SystemExit(f"{macro}: leakage was not cleared")
         (args.out / f"{macro}.lib").write_text(text)
 
-        # The one typical view again for the fast corner, under a library
-        # name of its own, because the timer skips a library name it holds
-        fast = re.sub(rf"^library\s*\(\s*{macro}\s*\)", f"library ({macro}_FF)", text, count=1, flags=re.M)
-        if fast == text:
-            raise SystemExit(f"{macro}: no library statement to rename")
-        (args.out / f"{macro}_FF.lib").write_text(fast)
+        # The one typical view again for the fast and typical corners, each
+        # under a library name of its own, because the timer skips a library
+        # name it holds
+        for corner in ("FF", "TT"):
+            renamed = re.sub(rf"^library\s*\(\s*{macro}\s*\)", f"library ({macro}_{corner})", text, count=1, flags=re.M)
+            if renamed == text:
+                raise SystemExit(f"{macro}: no library statement to rename")
+            (args.out / f"{macro}_{corner}.lib").write_text(renamed)
 
 
 if __name__ == "__main__":

@@ -35,8 +35,13 @@ repair_design
 repair_timing -setup -setup_margin 0 -max_utilization 80
 global_connect
 
+# No optimize_mirroring: it gained 0.8% of HPWL here (311,170.2 to
+# 308,718.0 um in the release run of v1.1), every later detailed_placement
+# sets the cells back to their rows' orientation (the routed database of
+# that run held 2,888 mirrored cells of 49,835, the clock tree stage's
+# 16,184), and its answer followed memory addresses, so that two runs of
+# one database differed (runs/repeatable_runs.rst)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

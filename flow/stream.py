@@ -25,4 +25,8 @@ stream.dbu = layout.dbu
 stream.create_cell(design).copy_tree(top)
 empty = sorted(cell.name for cell in stream.each_cell() if cell.is_empty())
 print(f"stream: {stream.cells()} cells, empty: {' '.join(empty)}")
-stream.write(out_file)
+# Without the write time in the library and cell headers, so that two
+# runs of the same database give the same file byte for byte
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+stream.write(out_file, options)

@@ -17,6 +17,8 @@ set report $out_dir/vt_check.rpt
 # VT_CHECK_SOURCE and an unset VT_SPEF (placement parasitics) serve only
 # to try the script on an earlier stage's database
 set source [expr {[info exists ::env(VT_CHECK_SOURCE)] ? $::env(VT_CHECK_SOURCE) : "eco"}]
+# Slow, typical and fast corners, as sign-off times the routed block
+set corner_libs $routed_corner_libs
 read_corner_views
 read_db $build_dir/$source/$design.odb
 set ::clock_tree_built 1

@@ -13,6 +13,8 @@ source flow/checks.tcl
 source flow/yotei_dmap/scan.tcl
 source flow/yotei_dmap/vt_swap.tcl
 set mode tap
+# Slow, typical and fast corners, as sign-off times the routed block
+set corner_libs $routed_corner_libs
 read_corner_views
 read_db $build_dir/eco/$design.odb
 foreach corner [dict keys $corner_libs] {

@@ -27,6 +27,8 @@ if {![dict size $undo]} {
 }
 
 set mode tap
+# Slow, typical and fast corners, as sign-off times the routed block
+set corner_libs $routed_corner_libs
 read_corner_views
 read_db $build_dir/vt_swap/$design.odb
 set ::clock_tree_built 1

@@ -25,15 +25,41 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, filler left out. The
+# floorplan sizes the core from the synthesized cells and the macros, so the
+# target is judged where that holds, on the globally placed database
+# (UTILIZATION_DATABASE), before the placement stage's repair buffers and the
+# clock tree, within $utilization_tolerance. The figure of the placed
+# database, and of the routed one when ROUTED_DATABASE names one, are
+# printed beside it and not judged: the tree and the repairs add to them.
+set utilization_tolerance 0.02
+proc utilization {block} {
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set used [expr {$used + [$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}]
+  }
+  return [expr {$used / $core_area}]
+}
+proc utilization_of {path} {
+  if {![file isfile $path]} {
+    error "check_floorplan: no database $path"
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $path
+  set figure [utilization [[$db getChip] getBlock]]
+  odb::dbDatabase_destroy $db
+  return $figure
+}
 set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used 0.0
 set fast 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {![$master isBlock]} {
     incr cells
     if {[string match $fast_vt_cells [$master getName]]} {
@@ -41,12 +67,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set utilization [expr {$used / $core_area}]
-set faults {}
-if {abs($utilization - $target_utilization) > 0.06} {
-  lappend faults [format "%.1f%% against %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+if {![info exists ::env(UTILIZATION_DATABASE)]} {
+  error "check_floorplan: UTILIZATION_DATABASE (the globally placed database) is not given"
 }
-verdict utilization $faults [format "%.1f%%" [expr {100 * $utilization}]]
+set judged [utilization_of $::env(UTILIZATION_DATABASE)]
+set placed [utilization $block]
+if {[info exists ::env(ROUTED_DATABASE)] && [file isfile $::env(ROUTED_DATABASE)]} {
+  set routed [format "%.1f%%" [expr {100 * [utilization_of $::env(ROUTED_DATABASE)]}]]
+} else {
+  set routed "not built"
+}
+set faults {}
+if {abs($judged - $target_utilization) > $utilization_tolerance} {
+  lappend faults [format "%.1f%% against %.0f%% +- %.0f points" [expr {100 * $judged}] \
+    [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
+verdict utilization $faults [format "%.1f%% placed before repair and tree (target %.0f%%), %.1f%% after placement repair, routed %s" \
+  [expr {100 * $judged}] [expr {100 * $target_utilization}] [expr {100 * $placed}] $routed]
 
 # Aspect: height over width of the die
 set die [$block getDieArea]

@@ -159,3 +159,13 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func", "mbist", "tap"]
 reason = "each reset port enters its own domain through ydm_reset_sync and the other domain through a second reset synchronizer there"
+
+# Hold margin of the block: sign-off's worst hold slack over every mode and
+# corner, beyond the 8 ps hold uncertainty, at least 6 ps. Flat timing of a
+# block inside a top on this kit reads hold 4 to 6 ps worse than the block
+# alone ('signoff help closing', asap7 at 20,000 cells and more), so the
+# block carries that margin itself, not the chip (specification, Sizes and
+# margins).
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006

@@ -1,21 +1,31 @@
 # Yotei-DMAP settings from the clock tree on
 
 # Corners: slow for setup, fast for hold. The SRAMs have only a typical view,
-# which both corners read.
-set corners {slow SS fast FF}
-set corner_libs {}
-foreach {corner suffix} $corners {
-  set libs {}
-  foreach vt $vt_flavors {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-      lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_$suffix.lib
+# which every corner reads.
+proc corner_lib_dict {corners} {
+  global vt_flavors lib_dir macro_masters
+  set found {}
+  foreach {corner suffix} $corners {
+    set libs {}
+    foreach vt $vt_flavors {
+      foreach group {INVBUF SIMPLE AO OA SEQ} {
+        lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_$suffix.lib
+      }
     }
+    foreach master $macro_masters {
+      lappend libs $lib_dir/$master[expr {$suffix eq "SS" ? "" : "_$suffix"}].lib
+    }
+    dict set found $corner $libs
   }
-  foreach master $macro_masters {
-    lappend libs $lib_dir/$master[expr {$suffix eq "FF" ? "_FF" : ""}].lib
-  }
-  dict set corner_libs $corner $libs
+  return $found
 }
+set corners {slow SS fast FF}
+set corner_libs [corner_lib_dict $corners]
+# The stages on the routed database (ECO and threshold swap) time the
+# typical corner too, because sign-off judges hold there and its hold is not
+# always between the other two: in the release run of v1.1, scan_in[10] to
+# apb_prdata[8]_reg held +7.0 ps at SS, +3.3 ps at FF and +1.0 ps at TT.
+set routed_corner_libs [corner_lib_dict {slow SS typical TT fast FF}]
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -52,7 +62,9 @@ set pclk_delay_cell BUFx4_ASAP7_75t_L
 set pclk_delay_cells_max 24
 set pclk_delay_tolerance 10e-12
 
-# Timing repair
+# Timing repair. The hold margin of the stages before routing is judged on
+# placement parasitics; the routed stages have their own
+# ($eco_hold_margin).
 set setup_margin 0
 set hold_margin 10
 set repair_utilization 80

@@ -4,12 +4,15 @@
 # only with the tester's clocks in phase
 set eco_strapped_modes {shift}
 # The stage mends what the flow's own reading of the routed wires shows as
-# missed, with a few picoseconds for what sign-off reads differently, so
-# that a database that the route stage closed is not routed again. Each
-# detailed route of this block takes over half an hour, however small the
-# change.
+# missed. Setup is mended to zero slack. Hold is mended to the block's hold
+# margin of 6 ps beyond the clock uncertainty (the specification, sizes and
+# margins), which the chip's flat timing needs, plus 2 ps for what sign-off
+# may read differently: in the release run of v1.1 the flow's reading after
+# this stage equalled sign-off's to 0.1 ps at SS and FF (8.8 and 2.3 ps),
+# and the typical corner is now timed here as well. Each detailed route of
+# this block takes over half an hour, however small the change.
 set eco_setup_margin 0
-set eco_hold_margin 3
+set eco_hold_margin 8
 set eco_slew_margin 5
 set eco_padding_sites 1
 
