@@ -8,7 +8,7 @@ on the south edge. The block has its own power mesh on M8 and M9, fed from
 twelve bumps above it, and it uses M1 to M7 for its own routing.
 
 The block is signed off: the release run, a clean ``make signoff`` of
-2494b64 (run record *Release run of v1.1*), passes every group of sign-off,
+6b9aa5a (run record *Release run of v1.2*), passes every group of sign-off,
 and sign-off's release check passes on its database. Figures of the
 column "earlier run" come from the clean ``make signoff`` run on ee71b01
 (run record *Clean make signoff*). Newer figures come from the final
@@ -237,39 +237,39 @@ the update stages), whose arcs are in the models too.
    * - ``clk``
      - SS
      - 257.0 to 402.2
-     - 227.4 to 361.7
+     - 222.5 to 377.2
    * - ``clk``
      - TT
      - 195.9 to 296.5
-     - 172.7 to 281.9
+     - 169.2 to 298.3
    * - ``clk``
      - FF
      - 160.9 to 239.4
-     - 141.5 to 237.9
+     - 138.3 to 253.1
    * - ``pclk``
      - SS
      - 374.4 to 389.0
-     - 351.6 to 399.7
+     - 350.8 to 401.0
    * - ``pclk``
      - TT
      - 277.1 to 288.7
-     - 260.1 to 297.6
+     - 259.6 to 298.7
    * - ``pclk``
      - FF
      - 220.0 to 229.6
-     - 206.4 to 237.8
+     - 206.1 to 238.8
    * - ``tck``
      - SS
      - 121.4 to 139.7
-     - 114.9 to 121.1
+     - 114.7 to 120.1
    * - ``tck``
      - TT
      - 91.3 to 106.5
-     - 81.9 to 86.3
+     - 81.8 to 85.7
    * - ``tck``
      - FF
      - 74.3 to 88.0
-     - 64.2 to 67.7
+     - 64.2 to 67.1
 
 The earlier run's figures are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the three models written from its final
@@ -286,13 +286,13 @@ latency below.
      - Release run (ps)
    * - SS
      - 395.9, from its clock tree stage, before routing
-     - 355.8
+     - 365.3
    * - TT
      - not recorded
-     - 265.0
+     - 270.2
    * - FF
      - not recorded
-     - 214.8
+     - 217.5
 
 Each timing model describes the block in ``func`` mode at one corner. The
 models leave out the input drivers, which the chip supplies, and the derates
@@ -340,8 +340,8 @@ Each reset acts on its own domain, and the three need no order between them.
        ``tms`` high have the same effect.
 
 The edge counts after a reset port changes, and what happens to an APB access
-in flight, are given in :doc:`interface`, section Resets. At power-up we hold
-``rst_n`` and ``presetn`` low while ``clk`` and ``pclk`` run, and either hold
+in flight, are given in :doc:`interface`, section Resets. At power-up the chip holds
+``rst_n`` and ``presetn`` low while ``clk`` and ``pclk`` run, and either holds
 ``trst_n`` low or clock ``tck`` five times with ``tms`` high before the first
 scan. A pulse of any width is caught, so a reset from the chip's reset
 controller needs no stretching. In scan test (``test_mode`` high) the
@@ -444,16 +444,16 @@ at 1.25 times it. What the block does not use is the chip's share.
      - Release run
    * - Workload power
      - 26.87 mW
-     - 25.3 mW
+     - 25.4 mW
    * - Block drop at the workload's power, VDD and VSS
      - 1.64%, 1.55%
-     - 1.93%, 1.14%
+     - 1.65%, 1.12%
    * - Block drop at 1.25 times that power
      - 2.05%, 1.94%
-     - 2.41%, 1.43%
+     - 2.07%, 1.41%
    * - Left to the chip at 1.25 times that power
      - 0.95%, 1.06%
-     - 0.59%, 1.57%
+     - 0.93%, 1.59%
 
 The drop scales linearly with the current, which gives the last two rows. The
 power figure comes from sign-off's power check on the bench's sustained
@@ -462,7 +462,7 @@ twelve SRAMs count 11.33 mW against the 9.6 mW that the specification gives
 them (1.2 mW per 64x256 and 0.6 mW per 256x34), because the run-time Liberty
 copies of that run still held the SRAM leakage. The earlier run's power and
 drop are therefore slightly high. In the release run the SRAMs
-count 9.79 mW of the 25.3 mW.
+count 9.79 mW of the 25.4 mW.
 
 Test access
 -----------
@@ -535,12 +535,14 @@ Open items
 
 These stand open for integration.
 
-* Hold inside the block has at least 1.0 ps in ``shift`` (at TT; 1.1 ps at
-  SS) and 2.3 ps at FF, beyond the 8 ps hold uncertainty. Flat timing of a
-  block inside a top has read hold 4 to 6 ps worse than the block alone on
-  this kit, so the chip should time the block flat or allow that much.
-* Setup has +6.7 ps at SS in the at-speed modes, and the port registers lie
-  within 39.4 ps of the mean ``clk`` arrival against 47.05 ps.
+* Hold inside the block has at least +6.0 ps beyond the 8 ps hold
+  uncertainty in every mode and corner (6.013 ps at FF, the worst; +9.7 ps
+  at TT, +19.9 ps at SS), the margin that the specification gives for flat
+  timing of a block inside a top on this kit, which has read hold 4 to 6 ps
+  worse than the block alone. The block carries that margin with 0.013 ps
+  to spare, so the chip still times the block flat.
+* Setup has +14.9 ps at SS in the at-speed modes, and the port registers
+  lie within 34.5 ps of the mean ``clk`` arrival against 47.05 ps.
 * The SRAMs have a typical timing view only and are empty in the GDS, so
   every SRAM timing figure is an estimate and the chip's DRC and LVS see the
   macros as black boxes.
@@ -548,12 +550,14 @@ These stand open for integration.
   block's sign-off limit alone would allow it all, so the split must be
   settled on the signed-off figures.
 * The IDCODE manufacturer field is a placeholder.
-* The ICL and PDL are checked by our own replay on the netlist, not yet by
-  an IEEE 1687 tool.
-* A rerun of the same commit does not repeat the layout exactly, because
-  the clock tree stage's mirroring step does not, so views rebuilt from the
-  committed files can differ from the released ones by a few picoseconds.
-  Use the views of the release run.
+* The ICL and PDL are checked by the project's own replay on the netlist,
+  not yet by an IEEE 1687 tool.
+* The views rebuild byte for byte from the committed files at the pinned
+  thread count (``make handoff``, ``THREADS`` 8): two clean builds of the
+  release commit in different checkouts and shells gave the same GDS,
+  netlist, SPEF (its date line aside), LEF, models, SDC and manifest (run
+  record *Repeatable runs*). At another thread count the flow builds
+  another layout, and its views are not the released ones.
 
 The open items that do not reach the chip, such as the surviving mutants,
 are listed in the project's README.
@@ -562,7 +566,7 @@ Where the figures come from
 ---------------------------
 
 The figures of the release run come from the final stage of ``make
-signoff THREADS=12 SIGNOFF_ARGS=--record`` on 2494b64 from an empty build
+signoff THREADS=8 SIGNOFF_ARGS=--record`` on 6b9aa5a from an empty build
 folder (``runs/release_run.rst``). The insertion delays are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rising, of the
 three models that ``flow/handoff.tcl`` wrote from it, as printed by

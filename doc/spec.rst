@@ -501,6 +501,10 @@ Sizes and margins
        cells and more); the block keeps the 6 ps itself, beyond the 8 ps hold
        uncertainty, in every mode at SS, TT and FF. The ECO stage mends hold
        to 8 ps in the flow's own reading at all three corners, 2 ps for what
-       sign-off may read differently (``flow/yotei_dmap/eco.tcl``)
+       sign-off may read differently (``flow/yotei_dmap/eco.tcl``). In the
+       release run of v1.2 the 2 ps went to the ECO's own detailed route
+       (worst FF hold 8.0 ps before it, 6.0 ps after it), and sign-off read
+       6.013 ps; a 10 ps target ended at 5.6 ps (run record *Hold margin in
+       the block*)
      - sign-off's worst hold slack at least +6 ps (``[[goal]]`` on
        ``hold_slack_ns`` in the sign-off configuration)

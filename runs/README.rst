@@ -180,7 +180,7 @@ record of each run is the file named in the first column.
      - 0 (router), 0 (deck)
      - 45,100
      - 6,377
-   * - :doc:`release_run`
+   * - :doc:`release_run_v1_1`
      - ``make signoff THREADS=12`` on a clean clone of 2494b64 with an empty
        build folder, flops mapped with the inversion on QN, then ``signoff
        run --release``
@@ -194,14 +194,47 @@ record of each run is the file named in the first column.
      - 0 (router), 0 (deck)
      - 43,338
      - 6,254
+   * - :doc:`release_run`
+     - ``make signoff THREADS=8`` on a clean clone of 6b9aa5a with an empty
+       build folder (no ``optimize_mirroring``, typical corner and an 8 ps
+       hold target in the ECO, hold goal of +6 ps), then ``signoff run
+       --release``; a second clean build of 6b9aa5a in another checkout and
+       shell gave the same result files (:doc:`repeatable_runs`)
+     - Every stage to GDS, sign-off in all five modes, verdict PASS (28
+       checks pass, the hold goal among the goals); the release sign-off
+       passes (29 checks)
+     - +14.9 (all four modes, SS)
+     - 0.0
+     - +6.0 (FF, every mode), +9.7 (``shift``, TT)
+     - 0
+     - 0 (router), 0 (deck)
+     - 43,722
+     - 6,284
+   * - :doc:`hold_margin` trial
+     - ``make signoff THREADS=8`` on a clean clone of 6b9aa5a with the ECO's
+       hold target and the threshold swap's floor at 10 ps (a scratch
+       branch, not in the history); its stages up to routing are the
+       release run's
+     - Every stage to GDS, sign-off in all five modes, verdict FAIL on the
+       hold goal alone (27 checks pass)
+     - +14.0 (all four modes, SS)
+     - 0.0
+     - +5.6 (FF, every mode)
+     - 0
+     - 0 (router), 0 (deck)
+     - 43,887
+     - 6,296
 
 Records that are not flow runs of the whole block:
 
 * :doc:`flop_polarity`: the three-register case through the flow's
   synthesis, checked by sign-off's ``rtl`` with the old flop mapping, the
   new one, and the new one with a broken register.
-* :doc:`repeatable_runs`: where two runs of the same inputs part, what the
-  OpenROAD wrapper pins, and what it does not.
+* :doc:`repeatable_runs`: where two runs of the same inputs parted, what
+  the OpenROAD wrapper pinned, and the flow of v1.2, whose clean builds
+  repeat file for file.
+* :doc:`hold_margin`: the block's hold margin, what the flow does for it,
+  and where the ECO's hold buffers went.
 * :doc:`final_netlist_bist`, :doc:`final_netlist_tap`: the BIST and TAP
   checks on the release run's final netlist, written by ``make
   record-results``.

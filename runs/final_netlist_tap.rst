@@ -15,13 +15,13 @@ the simulation log.
    * - Netlist
      - ``build/yotei_dmap/final/yotei_dmap.v``
    * - Run
-     - make signoff on 2494b64
+     - make signoff on 6b9aa5a
    * - Stage key
-     - ``365b29f6602f5e942dc8e0c085b061608cfaabf0cfff11911b67a98e03ae3740`` (``inputs.sha256`` of the stage folder)
+     - ``4322c645a0919a0e2cacc2289b9352b79cb6fa0444e01ec0c5b6dcfe43b04f61`` (``inputs.sha256`` of the stage folder)
    * - Netlist SHA-256
-     - ``68f1dc52e07bf0c7d2f00257e5998a755cf0212dcfa57e4dd526a6b355767530``
+     - ``98949d3cb210ddfe762637b6c509b18a43a006b8bf83971943ec505cc799ba18``
    * - Checkout
-     - ``2494b642085a673a2df4f8944a902054047bb520``
+     - ``6b9aa5aae6f5b26dc4484d7a806d0fae5bbdf914``
 
 .. list-table::
    :header-rows: 1

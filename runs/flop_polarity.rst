@@ -82,4 +82,4 @@ gave:
            note: nothing fails under the pending row yotei_dmap:rtl in signoff 1.6d: remove the row if its fault is mended
 
 The pending row was removed on that reading. The verdict of the routed
-database is in :doc:`release_run`.
+database is in :doc:`release_run_v1_1`.

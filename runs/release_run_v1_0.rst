@@ -4,7 +4,7 @@ Release run of v1.0
 This is the record of release v1.0 as it was written then. Its reading of
 the ``rtl`` check as a fault of the check was wrong: the cause was the
 flow's flop polarity (:doc:`flop_polarity`), mended for release v1.1
-(:doc:`release_run`). The divergence of two clean runs described below is
+(:doc:`release_run_v1_1`). The divergence of two clean runs described below is
 traced in :doc:`repeatable_runs`.
 
 The release run is one ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` on a

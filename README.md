@@ -15,20 +15,46 @@ column of four 64x256 macros with the west strip beside their pins, the
 middle with the decoder and lane distributor, and the four egress lane pairs
 on the east with their channels. Cells are shaded by density, pins are red.
 
-**Status: signed off.** The release run, `make signoff THREADS=12
-SIGNOFF_ARGS=--record` on a clean clone of 2494b64 with an empty build
+**Status: signed off.** The release run, `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a clean clone of 6b9aa5a with an empty build
 folder (`runs/release_run.rst`), ends `SIGNOFF PASS yotei_dmap: 28 passed`,
-and `signoff run signoff/yotei_dmap.toml --release` on the same database
-ends `SIGNOFF PASS yotei_dmap: 29 passed`. Every own check on the final netlist passes. Setup is
-met in every mode at SS, TT and FF (+6.7 ps at SS), and hold in every mode
-(+1.0 ps at TT in `shift` at its worst, +2.3 ps at FF). The release commit,
-tagged `v1.1`, adds only records, documents and a reading script to
-2494b64. Its figures come from that run; a rerun of the same inputs can
-move them by a few picoseconds, because the clock tree stage's mirroring
-step does not repeat exactly (`runs/repeatable_runs.rst`). `DECODE_WIDTH`
-is settled at 2 (`runs/sizing.rst`).
+with the new hold-margin goal met, and `signoff run
+signoff/yotei_dmap.toml --release` on the same database ends `SIGNOFF PASS
+yotei_dmap: 29 passed`. Every own check on the final netlist passes. Setup
+is met in every mode at SS, TT and FF (+14.9 ps at SS), and hold in every
+mode by at least +6.0 ps beyond the 8 ps uncertainty (at FF; +9.7 ps at TT,
++19.9 ps at SS). A second clean build of 6b9aa5a in another checkout and
+shell gave the same databases, GDS and views byte for byte
+(`runs/repeatable_runs.rst`), so `make signoff` rebuilds the released
+layout from the committed files at the pinned 8 threads. The release
+commit, tagged `v1.2`, adds only records and documents to 6b9aa5a, and the
+figures below come from that run. `DECODE_WIDTH` is settled at 2
+(`runs/sizing.rst`).
 
-## What changed since v1.0
+## What changed since v1.1
+
+- The flow repeats. `optimize_mirroring`, whose answer followed heap
+  addresses, is gone from the placement, clock tree and hold stages: every
+  later legalization put the cells back into their rows' orientation, so
+  its 0.8 to 1.1% of HPWL never reached the layout. The Makefile pins
+  `THREADS ?= 8`, the release's count, and the GDS is written without its
+  write times. Two clean builds of 6b9aa5a, in checkouts of 25 and 87
+  characters, one started from bash and one from `/bin/sh` with an empty
+  environment, gave 92 of 92 result files identical, every stage's
+  database and the GDS among them (`scripts/compare_builds.py`,
+  `runs/repeatable_runs.rst`).
+- The block carries its own hold margin: a sign-off goal of at least +6 ps
+  beyond the uncertainty in every mode and corner, derived in the
+  specification (Sizes and margins). The ECO and threshold-swap stages
+  now time the typical corner too, and the ECO mends hold to 8 ps
+  (`runs/hold_margin.rst`). Hold went from +1.0 to +6.0 ps at its worst;
+  setup at SS is +14.9 ps.
+- `make check-floorplan` judges utilization where the floorplan's target is
+  defined, on the global placement, within 2 points of 54% (was 6), prints
+  the placed and routed figures beside it, and is seen to fail on an
+  outline 8% shorter (`make check-floorplan-bad`).
+
+## What changed from v1.0 to v1.1
 
 - The `rtl` check of v1.0 was open because of the flow, not the check:
   `flow/flops.v` mapped each rising-edge register with the inversion on
@@ -44,7 +70,7 @@ is settled at 2 (`runs/sizing.rst`).
   `u_tap.shifting` among them.
 - OpenROAD runs in a fixed environment (`flow/openroad_env.py`), since the
   placement stage's mirroring had depended on the environment's size. The
-  clock tree stage still does not repeat exactly (open below).
+  clock tree stage still did not repeat exactly; v1.2 took the step out.
 - The route stage's setup repair keeps every buffer, and the threshold
   swap times `func`, `shift`, `capture` and `mbist` after its swaps and
   undoes any that break hold there, in its own scripts.
@@ -55,33 +81,33 @@ is settled at 2 (`runs/sizing.rst`).
 
 ## Targets
 
-Figures are from the sign-off in the release run, `make signoff THREADS=12
-SIGNOFF_ARGS=--record` of 2494b64 (`runs/release_run.rst`,
+Figures are from the sign-off in the release run, `make signoff THREADS=8
+SIGNOFF_ARGS=--record` of 6b9aa5a (`runs/release_run.rst`,
 `runs/signoff.csv`), unless the run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core clock 941 ps at SS, 5% OCV, 28 ps | met in func, capture, mbist, tap | +6.7 ps in all four at SS; +154.2 ps at TT, +184.1 ps at FF | signoff `slack` |
-| Hold, 8 ps, at SS, TT and FF | met in every mode | met: +8.8 ps at SS, +4.0 ps at TT, +2.3 ps at FF in the four at-speed modes; `shift` +1.1 ps at SS, +1.0 ps at TT, +2.3 ps at FF | signoff `slack` |
-| Shift at 10 ns | met | setup +1,821.1 ps at SS; hold as above | signoff `slack` |
-| Port registers near the mean arrival | within 47.05 ps | 39.4 ps at SS (`in_data[57]_reg`, before the mean), met in every mode and corner | signoff `clocks` |
-| Clock slew at TT | at most 60 ps | 35.1 ps, met | signoff `clocks` |
+| Setup, core clock 941 ps at SS, 5% OCV, 28 ps | met in func, capture, mbist, tap | +14.9 ps in all four at SS; +142.8 ps at TT, +177.6 ps at FF | signoff `slack` |
+| Hold, 8 ps, at SS, TT and FF | met in every mode, with a margin of at least +6 ps beyond the 8 ps (goal on `hold_slack_ns`) | met with the margin: +6.0 ps (6.013) at its worst, at FF in every mode; +19.9 ps at SS, +11.1 ps at TT in the four at-speed modes, +9.7 ps at TT in `shift` | signoff `slack`, `goals` |
+| Shift at 10 ns | met | setup +1,827.1 ps at SS; hold as above | signoff `slack` |
+| Port registers near the mean arrival | within 47.05 ps | 34.5 ps at SS (`in_data[62]_reg`, before the mean), met in every mode and corner | signoff `clocks` |
+| Clock slew at TT | at most 60 ps | 27.9 ps, met | signoff `clocks` |
 | Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | met | signoff `electrical` |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean | signoff `routing`, `drc`, `lvs` |
 | Equivalence, final against synthesized netlist | proved | proved (scan_en = 0) | signoff `equiv` |
-| RTL against the synthesized netlist | proved | proved: 338 of 338 outputs, 7,228 of 7,228 registers, 1,420 of 1,420 macro inputs (scan_en = 0); the own stand-in proves 12,981 of 12,981 points on the same synthesized netlist | signoff `rtl`; `make check-rtl-equiv` |
+| RTL against the synthesized netlist | proved | proved: 338 of 338 outputs, 7,228 of 7,228 registers, 1,420 of 1,420 macro inputs (scan_en = 0); the own stand-in proved 12,981 of 12,981 points on a synthesized netlist byte-identical to this run's (run of v1.1) | signoff `rtl`; `make check-rtl-equiv` |
 | Bench on the netlists | passes | synthesized and final, three random starts and all ones | signoff `gatesim` |
-| Static drop | 2.4% at the workload's power | 1.93% VDD, 1.14% VSS at 25.3 mW | signoff `power`, `ir` |
+| Static drop | 2.4% at the workload's power | 1.65% VDD, 1.12% VSS at 25.4 mW | signoff `power`, `ir` |
 | Macro power | 9.6 mW | 9.79 mW by sign-off, within the check's 3% | signoff `power`, `make check-macro-power` |
 | Throughput in the sustained workload | 1.0 word a cycle | 1.0 (12,000 words in 12,000 cycles) | bench run `workload` |
 | Decode latency, last word to first egress write | at most 12 cycles | at most 13 at the ports against 14 allowed there; RTL assertions hold | bench runs `latency`, `offsets`; `make check-assertions` |
 | Phase accumulator | one cycle | one cycle (assertion and loop checker) | bench run `gapped`; `make check-assertions` |
 | Coverage | 90% lines and branches | 99.1% lines, 97.1% branches | signoff `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 1 proved equivalent, 20 of 20 | signoff `mutants` |
-| Cells | about 48,000 placed | 43,338 routed, at width 2 | signoff `placement` |
+| Cells | about 48,000 placed | 43,722 routed, at width 2 | signoff `placement` |
 | Outline | at most 28,800 um2 die | 28,219 um2, 137.16 x 205.74 um | signoff `goals` |
-| SLVT share | at most 25% of cells | 0.2% (108 of 43,338) | `make check-vt` |
-| Utilization and aspect | 54%, 1:1.5 | 56.3% routed | `make check-floorplan`, signoff `placement` |
+| SLVT share | at most 25% of cells | 0.2% (102 of 43,722) | `make check-vt` |
+| Utilization and aspect | 54% within 2 points on the global placement, where the floorplan sizes the core; 1:1.5 | 53.1% on the global placement (judged); 53.3% after the placement stage's repair and 56.4% routed (printed); aspect 1.500 | `make check-floorplan`, signoff `placement` |
 | Scan | 16 chains within one flop, lockups at clock changes | 16 chains of 444 and 445 flops; every chain shifts through on the final netlist | `make check-scan`, `make check-floorplan` |
 | Memory BIST from the TAP pins | all 12 macros pass within 50,000 core cycles | all pass in 7,123 core cycles on the final netlist; a stuck bit fails only its macro (`runs/final_netlist_bist.rst`) | `make check-bist`, `make check-bist-stuck`, `make check-pdl` |
 | TAP from its pins | IEEE 1149.1 behaviour, network reaches both controllers | all 7 items pass on the final netlist, IDCODE 0x17D3A001 (`runs/final_netlist_tap.rst`) | `make check-tap` |
@@ -104,17 +130,16 @@ run. `runs/signoff.csv` is the release run's record, written by sign-off's
 
 Open:
 
-- The clock tree stage does not repeat exactly. Its last
-  `optimize_mirroring`, after timing repair, mirrored 13,294, 13,296 and
-  13,296 instances (three different databases) in three runs from one
-  placed database at 12 threads, two of them in the same checkout with the
-  same environment (`runs/repeatable_runs.rst`). The placement stage
-  repeats within one checkout, and can differ between checkouts at
-  different paths. A trial with glibc's allocator held to one arena
-  narrowed the difference and did not remove it. The stage at one thread
-  gave byte-identical databases in two runs (about 40 minutes each,
-  against 25). Either that or a mirroring step in a fixed order would need
-  a closure run of its own.
+- Repeatable builds are shown on this machine, with its one OpenROAD,
+  Yosys and KLayout, at 8 threads: a build at another thread count builds
+  another layout, and one on another machine was not tried
+  (`runs/repeatable_runs.rst`).
+- The hold margin is met by 0.013 ps: +6.013 ps at FF against the goal's
+  +6 ps. The ECO's own detailed route lays every signal and clock wire
+  again after its repairs, and took the worst FF hold from 8.0 ps before it
+  to 6.0 ps after it. A trial with a 10 ps target ended at +5.6 ps on another path, failing the goal. Keeping the clock wires through that
+  route, or a repair that reads the new wires' parasitics, is the next
+  step; neither was tried (`runs/hold_margin.rst`).
 - Two mutants survive in the release run's draw, with no test: a BIST RAM
   enable stuck at 1 in idle cycles (`rtl/ydm_sram_256x34.sv:25`), which only
   adds reads that nothing uses, and a counter's saturation bit
@@ -124,13 +149,10 @@ Open:
   sum of head mask bit 32 (`rtl/ydm_gearbox.sv:101`), is proved equivalent
   by sign-off: that bit is `phase_next < 96`, and inverting bit 2 keeps a
   phase inside its aligned group of eight.
-- Hold is thin in `shift`: +1.0 ps at TT and +1.1 ps at SS beyond the 8 ps
-  uncertainty, on scan inputs and scan paths into the APB read data. Flat
-  timing of a block inside a top has read hold 4 to 6 ps worse than the
-  block alone on this kit (`doc/integration.rst`).
 - The threshold swap's mode checks undo a swap only for hold; they report
   setup in each mode and do not act on it, on the reasoning that a faster
   cell only shortens paths. In the release run the stage swapped nothing.
+  Its hold check now times SS, TT and FF.
 - The RTL assertions fire from a random initial state before reset has
   acted, so `make check-assertions` runs from the zero state only.
 - The ICL and PDL are checked only by the project's own replay, not by an
@@ -157,7 +179,12 @@ bad-input case of each). It ends with a line `N passed, N failed`.
 
 The whole flow and sign-off run with
 
-    make signoff THREADS=12 SIGNOFF_ARGS=--record
+    make signoff SIGNOFF_ARGS=--record
+
+at the release's thread count, 8, which the Makefile pins (`THREADS ?= 8`).
+Each stage's result is a function of its committed inputs and that count,
+so this rebuilds the released layout byte for byte
+(`runs/repeatable_runs.rst`); another `THREADS` builds another layout.
 
 which builds every stage from synthesis to GDS (`synth floorplan
 global_place place cts hold route eco vt_swap final`), writes the hand-off
@@ -168,9 +195,11 @@ final-netlist BIST and TAP records, runs `signoff run
 signoff/yotei_dmap.toml`, and then the own checks on the run's figures.
 `python3 scripts/clock_insertion.py build/yotei_dmap/handoff` prints the
 clock insertion delays of the three timing models. The release run
-(`runs/release_run.rst`) took 159 minutes on 12 threads: 71 through
-routing, 48 in the ECO, which routes the block again when it changes
-anything, and 19 in sign-off. Each stage reruns only
+(`runs/release_run.rst`) took 131 minutes on 8 threads: 61 through
+routing, 43 in the ECO, which routes the block again when it changes
+anything, 12 for the threshold swap, final stage and views, and 12 in
+sign-off. `python3 scripts/compare_builds.py A B` compares two build
+folders stage by stage. Each stage reruns only
 when the contents of its inputs change. `build/` holds every result and is
 rebuilt from the committed files. `make check-rtl-equiv` and its bad case,
 which take about an hour each, run apart from it.
