@@ -24,8 +24,8 @@ yotei_dmap: 29 passed`. Every own check on the final netlist passes. Setup
 is met in every mode at SS, TT and FF (+14.9 ps at SS), and hold in every
 mode by at least +6.0 ps beyond the 8 ps uncertainty (at FF; +9.7 ps at TT,
 +19.9 ps at SS). A second clean build of 6b9aa5a in another checkout and
-shell gave the same databases, GDS and views byte for byte
-(`runs/repeatable_runs.rst`), so `make signoff` rebuilds the released
+shell gave the same databases, GDS and views byte for byte, the SPEF's
+date line aside (`runs/repeatable_runs.rst`), so `make signoff` rebuilds the released
 layout from the committed files at the pinned 8 threads. The release
 commit, tagged `v1.2`, adds only records and documents to 6b9aa5a, and the
 figures below come from that run. `DECODE_WIDTH` is settled at 2
@@ -39,9 +39,10 @@ figures below come from that run. `DECODE_WIDTH` is settled at 2
   its 0.8 to 1.1% of HPWL never reached the layout. The Makefile pins
   `THREADS ?= 8`, the release's count, and the GDS is written without its
   write times. Two clean builds of 6b9aa5a, in checkouts of 25 and 87
-  characters, one started from bash and one from `/bin/sh` with an empty
-  environment, gave 92 of 92 result files identical, every stage's
-  database and the GDS among them (`scripts/compare_builds.py`,
+  characters, one started from bash and one from `/bin/sh` with only
+  `PATH` and `HOME` set, gave 92 of 92 result files identical, every
+  stage's database and the GDS among them (the SPEF compared without its
+  date line) (`scripts/compare_builds.py`,
   `runs/repeatable_runs.rst`).
 - The block carries its own hold margin: a sign-off goal of at least +6 ps
   beyond the uncertainty in every mode and corner, derived in the
