@@ -157,7 +157,90 @@ signoff: final
 	  RECORD_RUN="make signoff on $$(git rev-parse --short HEAD)" || status=1; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-bench-figures check-macro-power || status=1; \
+	$(MAKE) revision2-signoff || status=1; \
 	exit $$status
+
+# Revision 2 after the base: its hand-off views, the own checks on its final
+# netlist against its own sources, the records of that netlist, and its
+# sign-off, which writes its figures to runs/signoff_revision2.csv with
+# SIGNOFF_ARGS=--record
+REV2_NETLIST = $(REV2_BUILD)/final/$(DESIGN).v
+
+revision2-signoff: revision2-handoff
+	status=0; \
+	$(MAKE) check-handoff HANDOFF_DIR=$(REV2_HANDOFF) || status=1; \
+	$(MAKE) revision2-checks NETLIST=$(REV2_NETLIST) SCAN_CHAINS=$(REV2_BUILD)/final/$(DESIGN).scan_chains || status=1; \
+	$(MAKE) revision2-record-results NETLIST=$(REV2_NETLIST) \
+	  RECORD_RUN="make signoff on $$(git rev-parse --short HEAD)" || status=1; \
+	signoff run signoff/$(DESIGN)_revision2.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_revision2 || status=1; \
+	exit $$status
+
+# Revision 2: loop holdover on loss of block lock, as a functional ECO on
+# the base's last routed database before fill. Its sources are the frozen
+# ones with eco/revision2.patch applied, in a copy under build/revision2/src,
+# and its stages write under build/revision2/yotei_dmap.
+REV2_SRC       := build/revision2/src
+REV2_BUILD     := build/revision2/yotei_dmap
+REV2_JSON      := eco/revision2.json
+REV2_ECO_ODB   := $(REV2_BUILD)/eco/$(DESIGN).odb
+REV2_FINAL_ODB := $(REV2_BUILD)/final/$(DESIGN).odb
+REV2_HANDOFF   := $(REV2_BUILD)/handoff
+REV2_OPENROAD  := BUILD_DIR=$(REV2_BUILD) $(OPENROAD)
+
+.PHONY: revision2-source revision2-synth revision2-eco revision2-final revision2-handoff revision2-signoff
+
+revision2-source:
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)/tests
+	cp -R rtl tb model test $(REV2_SRC)/
+	cp -R tests/netlist $(REV2_SRC)/tests/
+	patch -p1 --quiet -d $(REV2_SRC) < eco/revision2.patch
+
+# The resynthesized copy is what sign-off's equiv compares the ECO with
+revision2-synth: revision2-source
+	$(MAKE) synth BUILD_DIR=$(REV2_BUILD) DESIGN_JSON=$(REV2_JSON)
+
+# The logic patch with its placement, clock, scan and routing, then rounds of
+# extraction and hold repair (shift, then tap with the test straps free)
+# until a round adds nothing, at most three; then every mode is timed on the
+# last extraction
+REV2_ECO_INPUTS := $(VT_ODB) $(BUILD_DIR)/vt_swap/$(DESIGN).scan_chains $(BUILD_DIR)/synth/yosys.log \
+  flow/revision2.tcl flow/revision2_hold.tcl flow/yotei_dmap/revision2.tcl flow/extract.tcl \
+  flow/yotei_dmap/eco.tcl $(CLOSING_INPUTS)
+
+revision2-eco: vt_swap revision2-synth
+	$(STAGE) $(REV2_BUILD)/eco --inputs $(REV2_ECO_INPUTS) \
+	  --outputs $(REV2_ECO_ODB) $(REV2_BUILD)/eco/$(DESIGN).scan_chains -- sh -c \
+	  'rm -f $(REV2_BUILD)/eco/*.rpt $(REV2_BUILD)/eco/*.added && \
+	   DATABASE=$(VT_ODB) $(REV2_OPENROAD) flow/revision2.tcl || exit 1; \
+	   for round in 1 2 3 4; do \
+	     spef=$(REV2_BUILD)/eco/round$$round.spef; \
+	     EXTRACT_SOURCE=eco EXTRACT_SPEF=$$spef $(REV2_OPENROAD) flow/extract.tcl || exit 1; \
+	     [ $$round = 4 ] && break; \
+	     for mode in shift tap; do \
+	       MODE=$$mode ECO_SPEF=$$spef $(REV2_OPENROAD) flow/revision2_hold.tcl || exit 1; \
+	     done; \
+	     [ $$(( $$(cat $(REV2_BUILD)/eco/hold_shift.added) + $$(cat $(REV2_BUILD)/eco/hold_tap.added) )) = 0 ] && break; \
+	   done; \
+	   for mode in func shift capture mbist tap; do \
+	     MODE=$$mode ECO_ROUTE=0 ECO_SPEF=$$spef $(REV2_OPENROAD) flow/revision2_hold.tcl || exit 1; \
+	   done'
+
+revision2-final: revision2-eco
+	$(STAGE) $(REV2_BUILD)/final --inputs $(REV2_ECO_ODB) flow/revision2_final.tcl flow/final.tcl flow/stream.py \
+	  $(CLOSING_INPUTS) --outputs $(REV2_FINAL_ODB) $(REV2_BUILD)/final/$(DESIGN).gds $(REV2_BUILD)/final/$(DESIGN).v \
+	  $(REV2_BUILD)/final/$(DESIGN).scan_chains -- $(REV2_OPENROAD) flow/revision2_final.tcl
+
+# The same views as the base's hand-off, with revision 2's ICL and PDL in
+# place of the frozen ones that flow/handoff.tcl copies from test/
+REV2_HANDOFF_FROM := $(addprefix $(REV2_BUILD)/final/$(DESIGN).,odb spef gds v scan_chains)
+
+revision2-handoff: revision2-final
+	$(STAGE) $(REV2_HANDOFF) --inputs $(REV2_HANDOFF_FROM) flow/handoff.tcl $(REV2_SRC)/test/yotei_dmap.icl \
+	  $(REV2_SRC)/test/mbist.pdl $(CLOSING_INPUTS) --outputs $(subst $(HANDOFF_DIR),$(REV2_HANDOFF),$(HANDOFF_VIEWS)) -- sh -c \
+	  'HANDOFF_SOURCE=$(REV2_BUILD)/final HANDOFF_DIR=$(REV2_HANDOFF) $(REV2_OPENROAD) flow/handoff.tcl && \
+	   cp $(REV2_SRC)/test/yotei_dmap.icl $(REV2_SRC)/test/mbist.pdl $(REV2_HANDOFF)/ && \
+	   sed -i "s|checkout, copied from test/ |revision 2, from $(REV2_SRC)/test/|" $(REV2_HANDOFF)/MANIFEST'
 
 # Project checks on the placed database
 # (utilization on the globally placed one, and the routed figure printed

@@ -259,3 +259,82 @@ test case, placed timing and the first clock tree. Each changed the design as th
      - Low
      - Not adopted, as W1.
      - None.
+
+Revision 2
+----------
+
+The plan for revision 2, the loop holdover of the specification (Clock
+recovery, Holdover) landed as a functional ECO on the revision 1 layout,
+was reviewed in the same way, against the requirements and the project as
+it stood. The five findings E1 to E5 changed that plan before its RTL and
+scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Resuming after a fixed count of frame starts undercounts short
+       frames. With frame starts two cycles apart, the third frame after
+       the return of lock ends before the first block reaches the lanes, so
+       its whole ``-NOMINAL`` reaches the filter. After BIST, a lane with
+       ``SKEW`` 192 delivers its first block about 387 cycles after the
+       return of lock, later than the third frame start of 119-word frames.
+     - Medium
+     - The loop resumes on delivery: at the first frame start after every
+       lane has delivered a block since lock returned, with the error of
+       the frame that starts there.
+     - Revision 2 bench runs ``holdover`` (real frame spacing, loss and
+       relock within one frame), ``relock`` (frames two cycles apart) and
+       ``bist_holdover`` (lane 2 at ``SKEW`` 192 after BIST).
+   * - E2
+     - Every incremental detailed route of the revision 1 ECO stopped on
+       DRT-1231 at an untouched scan input, so that stage routed all signal
+       nets again. A functional ECO copying it would reroute every net, and
+       its fallback would pass the unchanged database, revision 1 logic, on
+       as revision 2.
+     - High
+     - The cause is found on a one-buffer edit first. The revision 2 stage
+       fails on any stop of the router or a violation left, and routes only
+       the nets that it changed.
+     - One-buffer trial and the stage's route log (``runs/functional_eco.rst``);
+       the ``frozen`` figures ``nets_rerouted`` and ``cells_added`` of the
+       revision 2 sign-off.
+   * - E3
+     - The hold margin of revision 1 was met by 0.013 ps, its worst endpoint
+       lies inside the changed module, and a route had moved the worst fast
+       corner hold by 2.0 to 4.4 ps.
+     - High
+     - After the last route the stage extracts, times every mode at SS, TT
+       and FF, mends hold to 8 ps, routes and times again. The new registers
+       stay off the loop's gated clock leaves and out of the scan link into
+       ``u_clock_recovery.frame_freq_center[12]_reg/SI``.
+     - The ``hold_slack_ns`` goal of the revision 2 sign-off; the hold
+       readings of each round in ``runs/functional_eco.rst``.
+   * - E4
+     - ``keep clock_tree`` fails on any new register, since the tree's sinks
+       change.
+     - High
+     - ``clock_tree`` is kept with the five new registers in ``except``,
+       with its reason.
+     - ``frozen`` in the revision 2 sign-off, which notes the five allowed
+       changes.
+   * - E5
+     - Revision 2 in ``rtl/`` breaks the base: its synthesis reads ``rtl/``,
+       so revision 1 no longer rebuilds byte for byte, its ``rtl`` check
+       compares the old layout with new RTL, and the ICL and PDL carry one
+       IDCODE for both.
+     - High
+     - ``rtl/``, ``tb/``, ``model/``, ``test/`` and the flow stay at revision
+       1. Revision 2's changes are ``eco/revision2.patch``, applied by make to
+       a copy, with its own sign-off configuration, ``[frozen]`` table and
+       goals. CI runs the bench of both.
+     - The base's result files compared with release v1.2's; ``rtl`` and
+       ``equiv`` of the revision 2 sign-off against the patched copy; the CI
+       steps ``function`` and ``revision2-function``.
+

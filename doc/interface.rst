@@ -230,8 +230,8 @@ At the nominal clocks a transfer takes three wait states.
    * - 0x000
      - ``ID``
      - RO
-     - 0x7D3A0001
-     - [31:16] part number 0x7D3A, [15:0] revision 1
+     - 0x7D3A0002
+     - [31:16] part number 0x7D3A, [15:0] revision 2
    * - 0x004
      - ``CTRL``
      - RW
@@ -322,6 +322,17 @@ to bit ``i`` of ``COUNTER_CLEAR`` clears counter ``i``, where counter 0 is
 The ``STATUS`` bits are read directly from the datapath. ``BLOCK_LOCK`` is the
 gearbox's 1027b block lock, and ``BIST_ACTIVE`` is high while either memory
 BIST controller is enabled from the TAP (see :doc:`test`).
+
+During holdover of the clock-recovery loop (see the specification, Holdover)
+the registers read as follows. ``FREQ_WORD`` and ``FRAME_ERROR`` keep the
+values of the last frame taken before lock was lost, or zero if no frame has
+been taken since ``rst_n``. ``FRAME_COUNT`` goes on counting every accepted
+word with ``rx_sof``, in holdover or not. ``STATUS.BLOCK_LOCK`` is low while
+lock is lost and high again once it returns, although holdover lasts until
+the next resume point, so no register bit shows holdover itself.
+
+``ID`` reads 0x7D3A0002 in revision 2, the revision that holds the loop on a
+loss of block lock. Revision 1 read 0x7D3A0001.
 
 Slave errors
 ~~~~~~~~~~~~

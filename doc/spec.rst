@@ -242,10 +242,53 @@ The phase accumulator is the single-cycle stage: ``phase`` reflects a cycle's
 ``count`` at the next edge. Because the accumulator restarts at every frame, a
 constant rate offset gives a constant ``frame_error`` and the frequency word
 settles at a constant offset from ``FREQ_CENTER`` instead of running into
-saturation. While the loop is disabled or memory BIST runs, ``phase``,
-``filter`` and ``freq_word`` hold their values and ``freq_update`` stays low.
-A filter or word step that falls in such a cycle is dropped together with
-the later steps of its frame.
+saturation. While the loop is disabled or held, ``phase``, ``filter`` and
+``freq_word`` keep their values and ``freq_update`` stays low. A filter or
+word step that falls in such a cycle is dropped together with the later steps
+of its frame.
+
+Holdover
+~~~~~~~~
+
+The loop must not steer the synthesizer from frames in which the lanes did
+not carry the client. So it is held from the first cycle in which lock is
+out, that is, in which the gearbox's block lock (``BLOCK_LOCK``) is low or
+memory BIST is active (``BIST_ACTIVE``), and it stays in holdover after lock
+returns until it can measure a whole frame of delivered blocks again.
+
+Holdover ends at a resume point: the first ``frame_start`` cycle in which
+
+* lock is not out, and
+* each of the four lanes has had its ``tx_lane_valid`` bit high in at least
+  one cycle after the last cycle in which lock was out and before this one.
+
+In the resume cycle ``phase`` restarts at 0, while ``frame_error``,
+``filter`` and ``freq_word`` keep their values and no step starts. From the
+next cycle the loop runs as described above, so the first frame error that
+reaches the filter is the one taken at the next ``frame_start``, the error
+of the frame that began at the resume point. For example, with real OPU3
+frames and no skew, lock returning at edge ``R`` and the first blocks on all
+lanes about 22 cycles later, the frame start after that is the resume point,
+and the first ``freq_update`` comes four cycles after the frame start that
+ends that frame.
+
+The rules hold for any frame spacing that is allowed. With frame starts two
+cycles apart around the return of lock, the resume point is the first of
+them after every lane has delivered. After memory BIST, which empties the
+egress buffers, a lane with ``SKEW`` 192 delivers its first block several
+hundred cycles after lock returns, and the resume point waits for it.
+
+``LOOP_ENABLE`` does not enter into holdover. If the loop is disabled at the
+resume point, ``phase`` still restarts at 0 there and holdover ends, and
+``phase`` then keeps that value until the loop is enabled. Clearing and
+setting ``LOOP_ENABLE`` while in holdover has no effect on the loop's state.
+Lock that is lost and regained within one frame starts holdover again, with
+the delivery condition counted from the new return of lock.
+
+The loop is in holdover after ``rst_n``, because block lock is low then.
+This is revision 2 of the loop. Revision 1 held only while memory BIST ran,
+so that after a loss of lock every frame of the relock brought an error of
+about ``-NOMINAL`` to the filter.
 
 Clocks, resets and modes
 ------------------------

@@ -45,7 +45,8 @@ The block has no boundary register because its ports are not chip pins, so
 0001 into the instruction register, so the two low bits read out first are 1
 and then 0. The bypass register captures 0.
 
-The device identification register captures 0x17D3A001:
+The device identification register captures 0x27D3A001 in revision 2
+(0x17D3A001 in revision 1):
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,7 @@ The device identification register captures 0x17D3A001:
      - Value
    * - [31:28]
      - Version
-     - 0x1
+     - 0x2
    * - [27:12]
      - Part number
      - 0x7D3A
@@ -173,7 +174,7 @@ bit 0 first.
      - DR scan with ``IDCODE`` (the reset instruction)
      - 32
      - 0x00000000
-     - 0x17D3A001
+     - 0x27D3A001
    * - 3
      - IR scan of ``IJTAG_ACCESS``
      - 4 (IR)

@@ -30,10 +30,16 @@ step() {
 
 step model python3 model/test_model.py
 step function signoff run signoff/yotei_dmap.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
+step revision2-source make revision2-source
+step revision2-model python3 build/revision2/src/model/test_model.py
+step revision2-function signoff run signoff/yotei_dmap_revision2.toml --only lock,design,bench,coverage,mutants \
+  --out build/ci/revision2_function -j "$jobs"
 step flow make ci-flow THREADS="$threads"
 step bumps make check-bumps
 step early signoff run signoff/yotei_dmap.toml --early build/yotei_dmap/place/yotei_dmap.odb --out build/ci/early -j "$jobs"
 step checks-rtl make checks
+step revision2-checks-rtl make revision2-check-xprop revision2-check-xprop-bad revision2-check-bist \
+  revision2-check-tap revision2-check-tap-revision1 revision2-check-pdl
 step pdl make check-pdl
 step pdl-bad make check-pdl-bad
 step macro-power-bad make check-macro-power-bad

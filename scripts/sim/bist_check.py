@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--work", default="build/checks/bist")
     parser.add_argument("--stuck", default="",
                         help="MACRO:BIT (u_egress_buf.u_lane1_hi:5), and pass only if exactly that macro fails")
+    simlib.source_options(parser)
     args = parser.parse_args()
     start = time.monotonic()
 
@@ -69,6 +70,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     expected = []
     try:
+        simlib.use_sources(args)
         sources, top = simlib.dut_sources(args.netlist, work)
         plusargs = []
         roots = []
@@ -81,7 +83,7 @@ def main():
             roots = ["stuck_select"]
             plusargs.append(f"+expect_fail={1 << MACRO_BITS[macro]:05x}")
             expected = [macro]
-        output = simlib.icarus(simlib.ROOT / "tests/netlist/bist_tap_tb.sv", sources, top, work,
+        output = simlib.icarus(simlib.bench("bist_tap_tb.sv"), sources, top, work,
                                plusargs=plusargs, extra_roots=roots, timeout=900, name="bist_tap")
     except simlib.CheckError as error:
         simlib.fail(name, str(error))

@@ -50,12 +50,14 @@ def main():
     parser.add_argument("--netlist", default="")
     parser.add_argument("--limit", type=float, default=0.25, help="largest SLVT share of the standard cells")
     parser.add_argument("--work", default="build/checks/census")
+    simlib.source_options(parser)
     args = parser.parse_args()
 
     work = simlib.ROOT / args.work
     work.mkdir(parents=True, exist_ok=True)
     design = args.netlist or "RTL"
     try:
+        simlib.use_sources(args)
         cells = counts(args.netlist, work)
     except simlib.CheckError as error:
         simlib.fail(args.check, str(error))

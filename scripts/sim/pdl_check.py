@@ -97,9 +97,9 @@ class Ref:
 
 
 class IclReader:
-    def __init__(self, shown):
-        self.source = shown
-        path = simlib.ROOT / shown
+    def __init__(self, name):
+        path = simlib.source_file(name)
+        self.source = simlib.shown(path)
         try:
             text = path.read_text()
         except OSError as problem:
@@ -711,9 +711,10 @@ class Network:
 
 # PDL retargeted to TAP vectors
 class Retarget:
-    def __init__(self, network, source):
+    def __init__(self, network, name):
         self.network = network
-        self.source = source
+        self.path = simlib.source_file(name)
+        self.source = simlib.shown(self.path)
         self.state = network.reset_state()
         self.vectors = []
         self.notes = []
@@ -845,7 +846,7 @@ class Retarget:
 
     def run(self):
         try:
-            lines = (simlib.ROOT / self.source).read_text().splitlines()
+            lines = self.path.read_text().splitlines()
         except OSError as problem:
             raise simlib.CheckError(f"cannot read {self.source}: {problem.strerror}")
         commands = []
@@ -931,6 +932,7 @@ def main():
     parser.add_argument("--pdl", default=PDL)
     parser.add_argument("--expect-mismatch", default="",
                         help="read bits, comma-separated (egress_tdr.FAIL[5]), and pass only if exactly these miss")
+    simlib.source_options(parser)
     args = parser.parse_args()
     start = time.monotonic()
 
@@ -938,13 +940,15 @@ def main():
     work = simlib.ROOT / args.work
     work.mkdir(parents=True, exist_ok=True)
     try:
-        network = Network(IclReader(args.icl).read(), args.icl)
+        simlib.use_sources(args)
+        reader = IclReader(args.icl)
+        network = Network(reader.read(), reader.source)
         retarget = Retarget(network, args.pdl)
         retarget.run()
         vectors = work / "tap_vectors.txt"
         retarget.write(vectors)
         sources, top = simlib.dut_sources(args.netlist, work)
-        output = simlib.icarus(simlib.ROOT / "tests/netlist/pdl_replay_tb.sv", sources, top, work,
+        output = simlib.icarus(simlib.bench("pdl_replay_tb.sv"), sources, top, work,
                                plusargs=[f"+vectors={vectors}", f"+count={len(retarget.vectors)}"],
                                timeout=900, name="pdl_replay")
         seen, missed = compare(output, retarget)
@@ -973,15 +977,16 @@ def main():
     if args.expect_mismatch:
         expected = sorted(label.strip() for label in args.expect_mismatch.split(",") if label.strip())
         if sorted(missed) == expected:
-            print(f"{name}: PASS {design}: the replay of {args.pdl} misses exactly {' '.join(expected)} "
+            print(f"{name}: PASS {design}: the replay of {retarget.source} misses exactly {' '.join(expected)} "
                   f"({seconds:.0f} s)")
             return
         simlib.fail(name, f"{design}: expected {' '.join(expected)} to miss, missed {' '.join(missed) or 'nothing'} "
                           f"({seconds:.0f} s)")
     if missed:
-        simlib.fail(name, f"{design}: {args.pdl}, {len(missed)} of {len(retarget.reads)} compared bits missed: "
+        simlib.fail(name, f"{design}: {retarget.source}, {len(missed)} of {len(retarget.reads)} compared bits missed: "
                           f"{' '.join(missed)} ({seconds:.0f} s)")
-    print(f"{name}: PASS {design}: {args.pdl} through {args.icl}, {summary}, all as expected ({seconds:.0f} s)")
+    print(f"{name}: PASS {design}: {retarget.source} through {reader.source}, {summary}, all as expected "
+          f"({seconds:.0f} s)")
 
 
 if __name__ == "__main__":

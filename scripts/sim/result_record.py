@@ -14,8 +14,8 @@ from bist_check import MACRO_BITS
 RUNS = simlib.ROOT / "runs"
 
 
-def read_log(work, folder, name, netlist):
-    """Output of one simulation, after making sure it ran on this netlist and after it was written."""
+def read_log(work, folder, name, netlist, bench):
+    """Output of one simulation, after making sure it ran on this netlist and bench and after they were written."""
     log = work / folder / f"{name}.log"
     compile_log = work / folder / f"{name}.compile.log"
     for path in (log, compile_log):
@@ -24,6 +24,9 @@ def read_log(work, folder, name, netlist):
     command = compile_log.read_text().splitlines()[0].split()
     if str(netlist) not in command and str(simlib.ROOT / netlist) not in command:
         raise simlib.CheckError(f"{compile_log.relative_to(simlib.ROOT)} was not compiled from {netlist}")
+    if str(simlib.bench(bench)) not in command:
+        raise simlib.CheckError(f"{compile_log.relative_to(simlib.ROOT)} was not compiled from "
+                                f"{simlib.shown(simlib.bench(bench))}")
     if log.stat().st_mtime < (simlib.ROOT / netlist).stat().st_mtime:
         raise simlib.CheckError(f"{log.relative_to(simlib.ROOT)} is older than {netlist}")
     lines = log.read_text().splitlines()
@@ -41,17 +44,22 @@ def checkout():
     return commit + (" with uncommitted changes" if changes else "")
 
 
-def provenance(netlist, run, earlier):
+def provenance(netlist, run, earlier, source):
     stage_key = simlib.ROOT / netlist.parent / "inputs.sha256"
     key = stage_key.read_text().strip() if stage_key.exists() else "none"
     digest = hashlib.sha256((simlib.ROOT / netlist).read_bytes()).hexdigest()
     rows = [("Netlist", f"``{netlist}``"), ("Run", run),
             ("Stage key", f"``{key}`` (``inputs.sha256`` of the stage folder)"),
             ("Netlist SHA-256", f"``{digest}``"), ("Checkout", f"``{checkout()}``")]
+    if source:
+        rows.append(("Sources", f"``{source}`` (benches, ICL and PDL)"))
     note = ""
     if earlier:
         note = paragraph("These results come from an earlier run's netlist, used while the final-netlist checks "
                          "were being set up. They are to be written again from the signed-off run's netlist.")
+    elif netlist.parent.name != "final":
+        note = paragraph(f"The netlist comes from the ``{netlist.parent.name}`` stage, ahead of the final one. "
+                         "These records are to be written again from the final netlist.")
     return rows, note
 
 
@@ -71,9 +79,9 @@ def literal(lines):
     return "::\n\n" + "".join(f"   {line}\n" for line in lines) + "\n"
 
 
-def bist_record(work, netlist, rows, note):
-    _, plain = read_log(work, "bist", "bist_tap", netlist)
-    command, stuck = read_log(work, "bist-stuck", "bist_tap", netlist)
+def bist_record(work, netlist, rows, note, revision):
+    _, plain = read_log(work, "bist", "bist_tap", netlist, "bist_tap_tb.sv")
+    command, stuck = read_log(work, "bist-stuck", "bist_tap", netlist, "bist_tap_tb.sv")
     select = (work / "bist-stuck" / "stuck_select.v").read_text() if (work / "bist-stuck" / "stuck_select.v").exists() else ""
     stuck_bit = re.search(r"defparam\s+\S+?\\?(u_\w+\.u_\w+)\.u_ram\s*\.STUCK_MASK\s*=\s*\d+'h([0-9a-f]+)", select)
     results = {}
@@ -93,10 +101,12 @@ def bist_record(work, netlist, rows, note):
     plain_macros, plain_cycles, plain_verdict, plain_lines = results["plain"]
     stuck_macros, stuck_cycles, stuck_verdict, stuck_lines = results["stuck"]
     failing = sorted(name for name, status in stuck_macros.items() if status == "FAIL")
-    text = ["Final-netlist memory BIST", "=========================", "",
+    title = f"{revision['title']} memory BIST"
+    text = [title, "=" * len(title), "",
             paragraph("The memory BIST program ran from the TAP pins of the netlist below, with the core clock "
-                      "at 941 ps and ``tck`` at 20 ns, once as it is (``make check-bist``) and once with read "
-                      f"data bit {bit} of ``{macro}`` held at 1 (``make check-bist-stuck``). Each macro's status "
+                      f"at 941 ps and ``tck`` at 20 ns, once as it is (``make {revision['target']}check-bist``) and "
+                      f"once with read data bit {bit} of ``{macro}`` held at 1 "
+                      f"(``make {revision['target']}check-bist-stuck``). Each macro's status "
                       "is its ``FAIL`` bit as read through the IJTAG network at the TAP. This record was written "
                       "by ``scripts/sim/result_record.py`` from the two simulation logs."), note]
     text.append(table(("Item", "Value"), rows))
@@ -120,8 +130,8 @@ def bist_record(work, netlist, rows, note):
     return "\n".join(text), plain_verdict == "PASS" and stuck_verdict == "PASS" and failing == [macro]
 
 
-def tap_record(work, netlist, rows, note):
-    command, lines = read_log(work, "tap", "tap", netlist)
+def tap_record(work, netlist, rows, note, revision):
+    command, lines = read_log(work, "tap", "tap", netlist, "tap_tb.sv")
     output = "\n".join(lines)
     items = re.findall(r"^TAP item (\w+) (PASS|FAIL) tck (\d+): (.*)$", output, re.M)
     cycles = re.search(r"^TAP cycles tck (\d+) core (\d+)$", output, re.M)
@@ -129,9 +139,11 @@ def tap_record(work, netlist, rows, note):
     if len(items) != 7 or not cycles or not verdict:
         raise simlib.CheckError("the TAP log does not report seven items, the cycles and a verdict")
     idcode = re.search(r"\+idcode=([0-9a-fA-F]+)", command)
-    text = ["Final-netlist TAP", "=================", "",
+    title = f"{revision['title']} TAP"
+    text = [title, "=" * len(title), "",
             paragraph("The TAP and the IJTAG network were driven from the TAP pins of the netlist below "
-                      "(``make check-tap``), with the core clock at 941 ps and ``tck`` at 20 ns. The expected "
+                      f"(``make {revision['target']}check-tap``), with the core clock at 941 ps and ``tck`` at "
+                      "20 ns. The expected "
                       "IDCODE, opcodes and SIB order were taken from the ICL. This record was written by "
                       "``scripts/sim/result_record.py`` from the simulation log."), note]
     text.append(table(("Item", "Value"), rows))
@@ -154,25 +166,39 @@ def main():
     parser.add_argument("--run", required=True, help="the run that made the netlist, as the record should name it")
     parser.add_argument("--earlier", action="store_true",
                         help="mark the records as taken from an earlier run's netlist, to be written again")
+    parser.add_argument("--revision", type=int, default=1,
+                        help="revision of the sources, for the record names and titles of a revision after the first")
+    simlib.source_options(parser)
     args = parser.parse_args()
 
     netlist = pathlib.Path(args.netlist)
     work = simlib.ROOT / (args.work or f"build/checks/{netlist.parent.name}")
+
+    # Revision 1 keeps the record names it always had
+    if args.revision == 1:
+        revision = {"title": "Final-netlist", "target": "", "suffix": ""}
+    else:
+        revision = {"title": f"Revision {args.revision} netlist", "target": f"revision{args.revision}-",
+                    "suffix": f"_revision{args.revision}"}
+    bist_name = f"final_netlist_bist{revision['suffix']}.rst"
+    tap_name = f"final_netlist_tap{revision['suffix']}.rst"
+
     try:
+        simlib.use_sources(args)
         if not args.run.strip():
             raise simlib.CheckError("--run must name the run that made the netlist")
         if not (simlib.ROOT / netlist).exists():
             raise simlib.CheckError(f"missing netlist {netlist}")
-        rows, note = provenance(netlist, args.run, args.earlier)
-        bist_text, bist_passed = bist_record(work, netlist, rows, note)
-        tap_text, tap_passed = tap_record(work, netlist, rows, note)
+        rows, note = provenance(netlist, args.run, args.earlier, args.source)
+        bist_text, bist_passed = bist_record(work, netlist, rows, note, revision)
+        tap_text, tap_passed = tap_record(work, netlist, rows, note, revision)
     except simlib.CheckError as problem:
         simlib.fail("record", str(problem))
     RUNS.mkdir(exist_ok=True)
-    (RUNS / "final_netlist_bist.rst").write_text(bist_text.rstrip() + "\n")
-    (RUNS / "final_netlist_tap.rst").write_text(tap_text.rstrip() + "\n")
-    print(f"record: runs/final_netlist_bist.rst (BIST {'PASS' if bist_passed else 'FAIL'}) and "
-          f"runs/final_netlist_tap.rst (TAP {'PASS' if tap_passed else 'FAIL'}) from {netlist}")
+    (RUNS / bist_name).write_text(bist_text.rstrip() + "\n")
+    (RUNS / tap_name).write_text(tap_text.rstrip() + "\n")
+    print(f"record: runs/{bist_name} (BIST {'PASS' if bist_passed else 'FAIL'}) and "
+          f"runs/{tap_name} (TAP {'PASS' if tap_passed else 'FAIL'}) from {netlist}")
     if not (bist_passed and tap_passed):
         sys.exit(1)
 

@@ -218,7 +218,7 @@ def shift(netlist_path, summary, work):
 
     sources, top = simlib.dut_sources(str(netlist_path), work)
     plusargs = [f"+patterns={pattern_file}", f"+cycles={cycles}"]
-    output = simlib.icarus(simlib.ROOT / "tests/netlist/scan_shift_tb.sv", sources, top, work,
+    output = simlib.icarus(simlib.bench("scan_shift_tb.sv"), sources, top, work,
                            plusargs=plusargs, name="scan_shift")
     observed = {}
     for cycle, bits in re.findall(r"^SCAN (\d+) ([01xzXZ]{16})$", output, re.M):
@@ -245,12 +245,14 @@ def main():
     parser.add_argument("--netlist", default="")
     parser.add_argument("--chains", default="")
     parser.add_argument("--work", default="build/checks/scan")
+    simlib.source_options(parser)
     args = parser.parse_args()
     start = time.monotonic()
 
     work = simlib.ROOT / args.work
     work.mkdir(parents=True, exist_ok=True)
     try:
+        simlib.use_sources(args)
         if not args.netlist or not args.chains:
             raise simlib.CheckError("needs a stitched netlist (NETLIST) and its chain file (SCAN_CHAINS)")
         netlist_path = pathlib.Path(args.netlist)

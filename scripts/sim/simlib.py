@@ -12,6 +12,10 @@ MACRO_MODELS = [ROOT / "sim" / "fakeram7_64x256.v", ROOT / "sim" / "fakeram7_256
 MACROS = ("fakeram7_64x256", "fakeram7_256x34")
 CELL_MODELS = ROOT / "build" / "checks" / "cells" / "asap7_cells.v"
 
+# Benches, ICL and PDL, and the design description, as --source and --design set them
+SOURCE = ROOT
+DESIGN = ROOT / "design.json"
+
 
 class CheckError(Exception):
     pass
@@ -22,8 +26,54 @@ def fail(name, message):
     sys.exit(1)
 
 
+def source_options(parser):
+    parser.add_argument("--source", default="",
+                        help="folder holding tests/netlist and test for another revision, by default the checkout")
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL files")
+
+
+def use_sources(args):
+    """Takes the benches, ICL, PDL and RTL file list from where --source and --design point."""
+    global SOURCE, DESIGN
+    SOURCE = ROOT / args.source if args.source else ROOT
+    DESIGN = ROOT / args.design
+    if not (SOURCE / "tests" / "netlist").is_dir() or not (SOURCE / "test").is_dir():
+        raise CheckError(f"{shown(SOURCE)} holds no tests/netlist and test folders")
+    if not DESIGN.is_file():
+        raise CheckError(f"missing design description {args.design}")
+
+
+def source_file(name):
+    """A file of the sources, relative names taken under the source folder."""
+    path = pathlib.Path(name)
+    return path if path.is_absolute() else SOURCE / path
+
+
+def bench(name):
+    path = SOURCE / "tests" / "netlist" / name
+    if not path.is_file():
+        raise CheckError(f"missing testbench {shown(path)}")
+    return path
+
+
+def shown(path):
+    """A path as the reports give it, relative to the checkout where it can be."""
+    try:
+        return str(pathlib.Path(path).relative_to(ROOT))
+    except ValueError:
+        return str(path)
+
+
 def design():
-    return json.loads((ROOT / "design.json").read_text())
+    return json.loads(DESIGN.read_text())
+
+
+def design_file(name):
+    """The design's RTL file of that name."""
+    for entry in design()["files"]:
+        if pathlib.PurePath(entry).name == name:
+            return ROOT / entry
+    raise CheckError(f"{shown(DESIGN)} lists no {name}")
 
 
 def rtl_elaborated(work, replace=None):

@@ -25,22 +25,32 @@ def constant_capture(network, name):
     return "".join(plan)
 
 
-def documented_access(path):
-    """IDCODE and opcodes as the Test access document gives them."""
+def documented_access(path, revision):
+    """IDCODE of the revision and opcodes as the Test access document gives them."""
     try:
         text = (simlib.ROOT / path).read_text()
     except OSError as problem:
         raise simlib.CheckError(f"cannot read {path}: {problem.strerror}")
-    idcode = re.search(r"identification register captures (0x[0-9A-Fa-f]{8})", text)
     opcodes = dict((name, code) for code, name in re.findall(r"\*\s+-\s+([01]{4})\s*\n\s+-\s+``(\w+)``", text))
-    if not idcode or not {"IDCODE", "IJTAG_ACCESS", "BYPASS"} <= set(opcodes):
-        raise simlib.CheckError(f"{path} does not give the IDCODE and the IDCODE, IJTAG_ACCESS and BYPASS opcodes")
-    return int(idcode.group(1), 16), opcodes
+
+    # One code for every revision, or one code a revision (0x27D3A001 in revision 2)
+    sentence = re.search(r"identification register captures (0x[0-9A-Fa-f]{8}.*?):", text, re.S)
+    codes = {}
+    if sentence:
+        for code, number in re.findall(r"(0x[0-9A-Fa-f]{8})(?:\s+in\s+revision\s+(\d+))?", sentence.group(1)):
+            codes[int(number) if number else None] = int(code, 16)
+    idcode = codes.get(revision, codes.get(None))
+    if idcode is None or not {"IDCODE", "IJTAG_ACCESS", "BYPASS"} <= set(opcodes):
+        raise simlib.CheckError(f"{path} does not give the IDCODE of revision {revision} and the IDCODE, "
+                                "IJTAG_ACCESS and BYPASS opcodes")
+    return idcode, opcodes
 
 
 def access_facts(icl):
     """What the testbench needs of the TAP and the network, read from the ICL."""
-    network = pdl_check.Network(pdl_check.IclReader(icl).read(), icl)
+    reader = pdl_check.IclReader(icl)
+    network = pdl_check.Network(reader.read(), reader.source)
+    icl = reader.source
     reset = network.reset_state()
 
     # Instruction register
@@ -135,6 +145,9 @@ def main():
     parser.add_argument("--idcode", default="", help="expect this IDCODE (hex) instead of the ICL's")
     parser.add_argument("--expect-fail", default="",
                         help="items, comma-separated (idcode,tms_reset), and pass only if exactly these fail")
+    parser.add_argument("--revision", type=int, default=1,
+                        help="revision whose IDCODE the Test access document must give for the ICL")
+    simlib.source_options(parser)
     args = parser.parse_args()
     start = time.monotonic()
 
@@ -143,20 +156,21 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     expected = sorted(item.strip() for item in args.expect_fail.split(",") if item.strip())
     try:
+        simlib.use_sources(args)
         unknown = set(expected) - set(ITEMS)
         if unknown:
             raise simlib.CheckError(f"no item {' '.join(sorted(unknown))}; the items are {' '.join(ITEMS)}")
         facts = access_facts(args.icl)
-        documented_id, documented_opcodes = documented_access(TEST_DOC)
+        documented_id, documented_opcodes = documented_access(TEST_DOC, args.revision)
         if documented_id != facts["idcode"]:
             raise simlib.CheckError(f"the ICL captures IDCODE 0x{facts['idcode']:08X}, {TEST_DOC} gives "
-                                    f"0x{documented_id:08X}")
+                                    f"0x{documented_id:08X} for revision {args.revision}")
         for symbol in ("IDCODE", "IJTAG_ACCESS", "BYPASS"):
             if int(documented_opcodes[symbol], 2) != facts["opcodes"][symbol]:
                 raise simlib.CheckError(f"the ICL and {TEST_DOC} give different opcodes for {symbol}")
         idcode = int(args.idcode, 16) if args.idcode else facts["idcode"]
         sources, top = simlib.dut_sources(args.netlist, work)
-        output = simlib.icarus(simlib.ROOT / "tests/netlist/tap_tb.sv", sources, top, work,
+        output = simlib.icarus(simlib.bench("tap_tb.sv"), sources, top, work,
                                plusargs=plusargs(facts, idcode), timeout=1800, name="tap")
     except (simlib.CheckError, ValueError) as problem:
         simlib.fail(name, str(problem))

@@ -17,9 +17,10 @@ PLANT_NEW = "rx_ready <= rx_ready & ~almost_full;"
 
 
 def planted_rx_if():
-    text = (simlib.ROOT / "rtl" / PLANT_FILE).read_text()
+    path = simlib.design_file(PLANT_FILE)
+    text = path.read_text()
     if text.count(PLANT_OLD) != 1:
-        raise simlib.CheckError(f"the planted fault no longer fits rtl/{PLANT_FILE}")
+        raise simlib.CheckError(f"the planted fault no longer fits {simlib.shown(path)}")
     return {PLANT_FILE: text.replace(PLANT_OLD, PLANT_NEW)}
 
 
@@ -42,6 +43,7 @@ def main():
     parser.add_argument("--work", default="build/checks/xprop")
     parser.add_argument("--plant", action="store_true",
                         help="run on the RTL with rx_ready's reset removed, and pass only if that is caught")
+    simlib.source_options(parser)
     args = parser.parse_args()
     start = time.monotonic()
 
@@ -49,11 +51,12 @@ def main():
     work = simlib.ROOT / args.work
     work.mkdir(parents=True, exist_ok=True)
     try:
+        simlib.use_sources(args)
         if args.plant and args.netlist:
             raise simlib.CheckError("the planted fault is in the RTL, not in a netlist")
         replace = planted_rx_if() if args.plant else None
         sources, top = simlib.dut_sources(args.netlist, work, replace)
-        output = simlib.icarus(simlib.ROOT / "tests/netlist/reset_x_tb.sv", sources, top, work,
+        output = simlib.icarus(simlib.bench("reset_x_tb.sv"), sources, top, work,
                                timeout=900, name="reset_x")
         status, verdict = parse(output)
     except simlib.CheckError as error:
