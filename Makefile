@@ -240,7 +240,8 @@ revision2-handoff: revision2-final
 	  $(REV2_SRC)/test/mbist.pdl $(CLOSING_INPUTS) --outputs $(subst $(HANDOFF_DIR),$(REV2_HANDOFF),$(HANDOFF_VIEWS)) -- sh -c \
 	  'HANDOFF_SOURCE=$(REV2_BUILD)/final HANDOFF_DIR=$(REV2_HANDOFF) $(REV2_OPENROAD) flow/handoff.tcl && \
 	   cp $(REV2_SRC)/test/yotei_dmap.icl $(REV2_SRC)/test/mbist.pdl $(REV2_HANDOFF)/ && \
-	   sed -i "s|checkout, copied from test/ |revision 2, from $(REV2_SRC)/test/|" $(REV2_HANDOFF)/MANIFEST'
+	   sed -i -E "/^(yotei_dmap.icl|mbist.pdl) /s#checkout, copied from test/ (.*)\| checkout \|#patched copy, $(REV2_SRC)/test/\1| eco/revision2.patch |#" \
+	     $(REV2_HANDOFF)/MANIFEST'
 
 # Project checks on the placed database
 # (utilization on the globally placed one, and the routed figure printed

@@ -15,6 +15,54 @@ column "earlier run" come from the clean ``make signoff`` run on ee71b01
 database of the release run and from the views written from it.
 The section Where the figures come from says how each was read.
 
+Revision 2
+----------
+
+Revision 2 is the current design. It holds the clock-recovery loop on a
+loss of block lock (specification, Clock recovery, Holdover), and its
+``ID`` reads 0x7D3A0002 and its IDCODE 0x27D3A001. It was made as a
+functional ECO on the routed layout of revision 1 (release v1.2), so the
+abstract is unchanged and the chip's floorplan, pin connections and power
+hookup stand as they are. ``make revision2-handoff`` writes its views into
+``build/revision2/yotei_dmap/handoff``, under the same names as revision 1's.
+
+The chip must take these again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Why it changes
+   * - ``yotei_dmap.gds``
+     - 50 cells of the logic patch and the hold buffers of the ECO, and the
+       nets that were routed again
+   * - ``yotei_dmap.v``
+     - The patch, five new scan registers
+       (``u_clock_recovery.holdover_reg`` and
+       ``u_clock_recovery.delivered[3:0]_reg``) and the hold buffers
+   * - ``yotei_dmap.spef``
+     - The rerouted nets
+   * - ``yotei_dmap_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Written again from the new database; the arcs move with the new
+       parasitics
+   * - ``yotei_dmap.scan_chains``
+     - One new register in each of chains 9 to 13, which now hold 445
+       flops; the chains still hold 444 or 445
+   * - ``yotei_dmap.icl``, ``mbist.pdl``
+     - IDCODE 0x27D3A001 (version 2)
+   * - ``yotei_dmap_*.sdc``
+     - Written again from the new database. They keep every clock and
+       budget, and differ from revision 1's only where a port delay names
+       the register nearest the mean clock arrival as its reference pin
+       and that choice moved.
+
+``yotei_dmap.lef`` is byte-identical to revision 1's. The ports, pins,
+outline, placement of every revision 1 cell and the clock tree (but for
+the five new sinks) are unchanged, as sign-off's ``frozen`` check of
+revision 2 holds them. Software that reads ``ID`` and test programs that
+read IDCODE must expect the new revision numbers.
+
 Views
 -----
 

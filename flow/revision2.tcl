@@ -194,8 +194,9 @@ puts $handle $line
 puts $handle "revision2: nets routed again: [lsort [dict keys $touched]]"
 close $handle
 
+release_crossing_nets [concat $eco_new_cells $eco_new_flops] $report
 global_route -end_incremental -congestion_report_file $out_dir/congestion_edit.rpt
-revision2_route $out_dir/drc_edit.rpt $report [concat $eco_new_cells $eco_new_flops]
+revision2_route $out_dir/drc_edit.rpt $report
 
 check_macros
 check_supplies

@@ -111,9 +111,12 @@ set handle [open $out_dir/hold_$mode.added w]
 puts $handle [llength $added]
 close $handle
 
+if {[dict size $touched]} {
+  release_crossing_nets $added $report
+}
 global_route -end_incremental -congestion_report_file $out_dir/congestion_$mode.rpt
 if {[dict size $touched]} {
-  revision2_route $out_dir/drc_$mode.rpt $report $added
+  revision2_route $out_dir/drc_$mode.rpt $report
 }
 check_macros
 check_supplies

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Compare the stage results of two build folders byte for byte.
 
-Usage: compare_builds.py BUILD_A BUILD_B [--rst FILE]
+Usage: compare_builds.py BUILD_A BUILD_B [--rst FILE] [--stages LIST]
 
 Each BUILD is a build folder of the flow (the one that holds lib/, synth/,
 floorplan/ and the rest). For every stage in flow order, every result file
@@ -9,7 +9,9 @@ that the stage writes is hashed in both builds (SHA-256): the databases, the
 netlists, the GDS, the scan chains, the hand-off views and the run-time
 libraries. SPEF files carry the time that they were written on their *DATE
 line, so they are hashed without that one line, and the table says so.
-Reports, logs and stage stamps are not compared.
+Reports, logs and stage stamps are not compared. --stages names the stages
+of another flow, such as revision 2's (lib,synth,eco,final,handoff under
+build/revision2/yotei_dmap).
 
 The table goes to standard output, and as reStructuredText to FILE when
 --rst is given. For a stage whose results differ, the first line where the
@@ -77,11 +79,12 @@ def main():
     parser.add_argument("build_a", type=Path)
     parser.add_argument("build_b", type=Path)
     parser.add_argument("--rst", type=Path)
+    parser.add_argument("--stages", default=",".join(STAGES), help="stage folders to compare, in order")
     args = parser.parse_args()
 
     rows = []
     differing = []
-    for stage in STAGES:
+    for stage in args.stages.split(","):
         dir_a, dir_b = args.build_a / stage, args.build_b / stage
         if not dir_a.is_dir() or not dir_b.is_dir():
             print(f"compare_builds: stage folder {stage} is missing in "

@@ -31,3 +31,18 @@ fails = "bench"
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
+
+# The ECO's plan: the logic patch is 50 cells (5 registers, 45 gates), and
+# hold repair after routing only the changed nets was budgeted at 100
+# buffers, two thirds of what the base's own ECO stage needed after routing
+# the whole block again (154)
+[[goal]]
+figure = "cells_added"
+max = 150
+
+# Only the changed nets and the nets whose M1 or M2 wires cross a new cell
+# are routed again: at most 1% of the block's 44,607 nets
+[[goal]]
+figure = "nets_rerouted"
+max = 446
+

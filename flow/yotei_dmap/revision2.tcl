@@ -346,45 +346,66 @@ proc crosses_cells {shapes buckets} {
   return 0
 }
 
-# A routed net whose M1 or M2 wire reaches into a new cell is routed again
-# with the changed nets rather than held, because its wire can cover the new
-# cell's pins; its global routes from the route stage still guide it.
-proc hold_routed_nets {new_insts report} {
-  set held {}
+# A routed signal net whose M1 or M2 wire reaches into a new cell is routed
+# again with the changed nets rather than held, because its wire can cover
+# the new cell's pins. Clock nets stay held, so that no clock latency
+# moves. A released net keeps its global routes from the route stage, which
+# guide it.
+proc release_crossing_nets {new_insts report} {
   set buckets [cell_buckets $new_insts]
-  set released 0
+  set released {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[crosses_cells [wire_shapes [$net getWire]] $buckets]} {
+      lappend released $net
+    }
+  }
+  foreach net $released {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set handle [open $report a]
+  puts $handle "revision2: [llength $released] routed nets cross a new cell on M1 or M2 and are routed again: [lmap net $released {$net getName}]"
+  close $handle
+  return [llength $released]
+}
+
+proc hold_routed_nets {} {
+  set held {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set wire [$net getWire]
     set shapes [wire_shapes $wire]
-    if {[crosses_cells $shapes $buckets]} {
-      odb::dbWire_destroy $wire
-      incr released
-      continue
-    }
     set copy [odb::dbSWire_create $net ROUTED]
     foreach shape $shapes {
       odb::dbSBox_create $copy {*}[lrange $shape 1 end] NONE
     }
     # The router takes a special net's global routes for an unconnected
-    # net's (DRT-0218), so they go; no later stage reads them
+    # net's (DRT-0218), so they are kept aside meanwhile
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                        [$guide isConnectedToTerm] [$guide isJumper]]
+    }
     $net clearGuides
-    lappend held [list $net $wire $shapes]
+    lappend held [list $net $wire $shapes $guides]
     $wire detach
     $net setSpecial
   }
-  set handle [open $report a]
-  puts $handle "revision2: $released routed nets cross a new cell on M1 or M2 and are routed again"
-  close $handle
   return $held
 }
 
 proc release_held_nets {held} {
   set changed 0
   foreach entry $held {
-    lassign $entry net wire shapes
+    lassign $entry net wire shapes guides
     $net destroySWires
     $net clearSpecial
+    foreach entry $guides {
+      lassign $entry layer via_layer box congested to_term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+    }
     if {[$net getWire] ne "NULL"} {
       error "revision2: the router gave held net [$net getName] a wire"
     }
@@ -437,12 +458,12 @@ proc report_nets {drc_file} {
 # next pass, up to three passes. Any stop of the router, or a violation left
 # at the end, fails the stage: an unchanged or unrouted database must never
 # pass on as revision 2.
-proc revision2_route {drc_file report new_insts} {
+proc revision2_route {drc_file report} {
   global detail_route_iterations
   set block [ord::get_db_block]
   for {set pass 1} {$pass <= 3} {incr pass} {
     clear_stored_pin_access
-    set held [hold_routed_nets [expr {$pass == 1 ? $new_insts : {}}] $report]
+    set held [hold_routed_nets]
     set held_names {}
     foreach entry $held {
       dict set held_names [[lindex $entry 0] getName] 1
@@ -475,22 +496,24 @@ proc revision2_route {drc_file report new_insts} {
     puts $handle "revision2: pass $pass, $violations violations after detailed routing, [llength $released] held nets in them: $released"
     close $handle
     if {!$violations} {
+      set unrouted {}
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+          lappend unrouted [$net getName]
+        }
+      }
+      if {[llength $unrouted]} {
+        error "revision2: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
+      }
       return
     }
     if {![llength $released]} {
       break
     }
-    # Released nets lose their wires and get new global routes; one pin of
-    # each is connected again so that the global router takes it as changed
-    global_route -start_incremental
+    # Released nets lose their wires and keep their global routes
     foreach name $released {
-      set net [$block findNet $name]
-      odb::dbWire_destroy [$net getWire]
-      set iterm [lindex [$net getITerms] 0]
-      $iterm disconnect
-      $iterm connect $net
+      odb::dbWire_destroy [[$block findNet $name] getWire]
     }
-    global_route -end_incremental
   }
   error "revision2: $violations routing violations left after pass [expr {min($pass, 3)}]"
 }

@@ -1,0 +1,217 @@
+Functional ECO of revision 2
+============================
+
+Revision 2 holds the clock-recovery loop on a loss of block lock
+(specification, Clock recovery, Holdover) and reads ID 0x7D3A0002 and
+IDCODE 0x27D3A001. It lands as an ECO on the last routed database of
+release v1.2 before fill (``build/yotei_dmap/vt_swap``), in the stage
+``make revision2-eco`` (``flow/revision2.tcl``, ``flow/revision2_hold.tcl``
+and the patch procedures in ``flow/yotei_dmap/revision2.tcl``), followed by
+the final stage and the hand-off views of revision 2.
+
+The stage was developed by hand on a copy of build A of v1.2
+(:doc:`repeatable_runs`), whose result files are identical to a clean
+build's, at 8 threads. The figures in the first sections come from those
+runs. The clean run is recorded at the end.
+
+The logic patch
+---------------
+
+We first tried to take the patch from the two synthesized netlists, naming
+every net by its structure (cell function and inputs, down to registers
+and ports) and copying only the gates that the base lacks. It found over 3,700
+changed register inputs, the gearbox, decoder and SRAM write data among
+them, because ABC maps the whole flat netlist anew and a small change of the
+RTL moves its choices everywhere. That script was dropped.
+
+The stage writes the patch by hand instead, finding each signal at a
+register output or port by name. Every changed endpoint keeps its old cone
+and gets one gate in front of its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Endpoints
+     - Cells
+   * - Holdover registers ``holdover`` and ``delivered[3:0]``, with the
+       lock, frame-start and resume logic
+     - 5 new scan registers
+     - 5 registers, 21 gates
+   * - Step strobes ANDed with ``go = ~lock_out & ~holdover``
+     - D of ``difference_due``, ``filter_due``, ``scale_due``,
+       ``freq_due``, ``freq_update``
+     - 5
+   * - Loop clock gates ANDed with ``go`` (or ``go | ~rst_n`` where the old
+       enable also opens for the reset), the phase gate also opened by
+       ``resume``
+     - ENA of the six ICGs of ``u_clock_recovery``
+     - 6
+   * - ID bits 0 and 1: XOR with a read of address 0x000
+     - D of ``u_apb_regs.response_rdata[1:0]``
+     - 6
+   * - IDCODE bits 28 and 29: XOR with Capture-DR under ``IDCODE``
+     - D of ``u_tap.id_shift[29:28]``
+     - 4
+
+Both constants reach only the D cones of their own bits, so the XOR sits
+where synthesis folded them. The Capture-DR flop is found in the FSM
+recoding table of the base synthesis log (state code 6 is
+``u_tap.state[7]``), and the core reset by the timer's constant propagation
+on the gate that reads ``test_mode`` and the reset synchronizer. Sign-off's
+``equiv`` against the resynthesized copy and ``rtl`` against its RTL passed
+on the patched, still unrouted database (6 of 6 items each).
+
+The new registers hang on ``clknet_leaf_51_clk_regs``, the ungated leaf of
+the nearest base register, and go one each into the shortest chains (9 to
+13, 444 flops each), between two ``clk`` registers, so that no lockup latch
+is needed and the chains hold 444 or 445 flops. The link into
+``u_clock_recovery.frame_freq_center[12]_reg/SI`` is left alone.
+
+DRT-1231 on a one-buffer edit
+-----------------------------
+
+On the database of build A, one buffer was put ahead of the phase clock
+gate's enable, placed with every other cell locked, and the two nets that
+changed lost their wires. The detailed router, run as the v1.2 ECO stage ran
+it, worked through the whole block in its first iteration and stopped at its
+end on a pin that the edit did not touch:
+
+.. code-block:: text
+
+   Completing 30% with 235 violations.
+   Completing 70% with 328 violations.
+   [ERROR DRT-1231] Pin u_decoder.payload_lower\[327\]_reg/SE does not have access point
+   Completing 90% with 455 violations.
+
+The violations come from the database, not from the edit. The router's
+own checker (``drt::check_drc``), run on each stage's database as read back
+in a new session, finds hundreds, although each stage's router ended with
+none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database of v1.2, build A
+     - The stage's router at its end
+     - ``check_drc`` after reading back
+   * - route
+     - 0 violations
+     - 664 (447 end-of-line keep-out, 112 spacing, 48 corner, 44
+       end-of-line, 13 minimum width)
+   * - eco
+     - 0 violations
+     - 733
+   * - vt_swap (the ECO's start)
+     - no routing
+     - 733
+
+So a router started on the stored database sets out to repair wires all
+over the block however small the edit is, and rips up and reroutes nets
+that the ECO never touched. The database also carries the pin access of
+the session that stored it, and it is not consistent: the phase gate
+``u_clock_recovery.u_phase_gate.u_icg`` holds pattern index 2, while its
+master's ``ENA`` pin holds one stored pattern. The router takes an
+instance's access points from its pattern index, and DRT-1231 means that
+none of them lies inside the worker that routes the pin. We read the
+stop as the rerouting of untouched nets meeting that stale pin access. We
+did not run a whole-block incremental route with the stored pin access
+cleared, so that half of the cause is inferred, not shown.
+
+The fix keeps the router away from every untouched net. Before it runs,
+the stored pin access is cleared (``clear_stored_pin_access``), and every
+routed net that the ECO did not change is held as a special net with a copy
+of its wires as special wires, so that the router takes it as fixed metal
+(``hold_routed_nets``). Three things had to be found on the way:
+
+* With their global routes still in the database, held nets stopped the
+  router on DRT-0218 (guide not connected to the design). Their global
+  routes are kept aside while the router runs and restored after. The
+  first version cleared them for good, and a net released in a later
+  session then had nothing to guide it: the router left it without wires
+  and reported no violation. Sign-off's ``lvs`` of that development run
+  found 78 open nets (``net5583``: ``hold5864/Y`` does not reach
+  ``_32078_/A``). The stage now also fails when any net of two or more
+  pins is left without wires, which caught 54 such nets in the next
+  development run.
+* With the stored pin access left in place, the router crashed writing
+  access points back (signal 11 in ``dbITerm::setAccessPoint``), and one
+  run wrote unreadable bytes into its log before ending.
+* The router deletes the regular wires of special nets. With 44,574 nets
+  held, two nets of 44,607 had wires after the first clean trial. Each
+  held net's wire is now detached while the router runs and attached again
+  after, and the stage compares every held net's shapes before and after
+  and fails on any difference.
+
+With these, the one-buffer edit routed its two nets in 51 s at 4 threads
+with 0 violations, and the shapes of all 44,574 held nets were unchanged.
+
+Routing the patch
+-----------------
+
+The patch changed 103 nets (its own, the endpoints' old nets, the signals
+that gained a load, the scan links and the clock leaf). Held as above,
+their first route left 166 violations in the first iteration and stuck at
+2 to 6, shorts between a held wire and a new net on M2 beside the new
+cells:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:_30856_ net:eco2_go_or_reset_out
+           bbox = (86.3590, 37.3320) - (86.3960, 37.3500) on Layer M2
+
+A held M1 or M2 wire that runs over a new cell can cover its pins, and the
+router cannot move it. Such nets are now routed again with the changed
+ones, guided by their global routes from the route stage: 140 nets for the
+patch. The route then went from 453 violations to 0 in six iterations, and
+``frozen`` read 50 cells added and 228 nets rerouted, with no cell moved,
+removed or resized. Nets that a route still reports against a changed one
+are released for a second pass, up to three; none was needed.
+
+Hold
+----
+
+The stage then extracts, mends hold in ``shift`` and in ``tap`` with the
+test straps free (as the v1.2 ECO stage does) to 8 ps at SS, TT and FF with
+new buffers only, routes what changed in the same way, and repeats until a
+round adds nothing, at most three rounds. The last extraction is timed in
+every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - ``shift`` under 8 ps before repair (worst)
+     - ``tap`` under 8 ps
+     - Buffers
+     - Nets routed (changed and crossing)
+   * - 1
+     - 15 scan inputs (-5.0 ps, ``u_egress_buf.g_lane[3].wr_stage[19]_reg/SI``,
+       the link behind ``delivered[3]``), 5 across clock branches (+6.0),
+       2 from ports (+8.0)
+     - none
+     - 23
+     - 45 and 84
+   * - 2
+     - 4 across clock branches (-5.9 ps,
+       ``u_egress_buf.g_lane[3].bypass_stage[43]_reg/D``), 2 scan inputs
+       (+7.0)
+     - none
+     - 7
+     - 14 and 20
+   * - 3
+     - 1 across clock branches (+5.5), 1 scan input (+7.7)
+     - none
+     - 2
+     - 4 and 6
+
+Round 2's misses were not there before round 1 routed: the nets that
+crossed round 1's buffers were routed again and moved hold on their own
+paths. After round 3 no endpoint of any mode was under 8 ps. The last
+reading, with ``func``, ``capture``, ``mbist`` and ``tap`` each timed with
+the test straps free as the repair saw them (the stage now times each mode
+with its own constraints), was setup +13.8 ps at SS
+(``u_apb_regs.u_center_gate.u_icg/ENA``), +143.3 at TT and +177.4 at FF,
+and hold +20.3, +12.4 and +8.1 ps (``in_data[102]_reg/D`` at FF); ``shift``
+held +8.1 ps at FF and +9.6 at TT.

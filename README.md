@@ -15,23 +15,53 @@ column of four 64x256 macros with the west strip beside their pins, the
 middle with the decoder and lane distributor, and the four egress lane pairs
 on the east with their channels. Cells are shaded by density, pins are red.
 
-**Status: signed off.** The release run, `make signoff THREADS=8
-SIGNOFF_ARGS=--record` on a clean clone of 6b9aa5a with an empty build
-folder (`runs/release_run.rst`), ends `SIGNOFF PASS yotei_dmap: 28 passed`,
-with the new hold-margin goal met, and `signoff run
-signoff/yotei_dmap.toml --release` on the same database ends `SIGNOFF PASS
-yotei_dmap: 29 passed`. Every own check on the final netlist passes. Setup
-is met in every mode at SS, TT and FF (+14.9 ps at SS), and hold in every
-mode by at least +6.0 ps beyond the 8 ps uncertainty (at FF; +9.7 ps at TT,
-+19.9 ps at SS). A second clean build of 6b9aa5a in another checkout and
-shell gave the same databases, GDS and views byte for byte, the SPEF's
-date line aside (`runs/repeatable_runs.rst`), so `make signoff` rebuilds the released
-layout from the committed files at the pinned 8 threads. The release
-commit, tagged `v1.2`, adds only records and documents to 6b9aa5a, and the
-figures below come from that run. `DECODE_WIDTH` is settled at 2
-(`runs/sizing.rst`).
+**Status.** Revision 2 is the current design: the clock-recovery loop
+holds on a loss of block lock and resumes only at a frame start after every
+lane delivers again (`doc/spec.rst`, Holdover), and `ID` and IDCODE carry
+revision 2. It is made as a functional ECO on the routed layout of release
+v1.2, which stays the base: `rtl/`, `tb/`, `model/`, `test/` and the flow
+are revision 1's and rebuild v1.2 byte for byte, and revision 2's source
+changes are `eco/revision2.patch`, which make applies to a copy under
+`build/revision2/src`. The ECO (`make revision2-eco`) patches the base's
+last routed database before fill, routes only the nets it changed, mends
+hold and writes revision 2's final database and views. Its record is
+`runs/functional_eco.rst`. See "What is closed and what is open" for the
+state of its sign-off.
 
-## What changed since v1.1
+## What changed since v1.2 (revision 2)
+
+- Holdover. From the cycle in which block lock falls or BIST starts the
+  loop keeps `phase`, `filter` and `freq_word` and drops the steps of a
+  frame in flight. It resumes at the first frame start in lock after every
+  lane has delivered a block, and the first error it uses is that frame's.
+  Revision 1 held only for BIST, so a loss of lock drove the word about
+  6.2e7 off centre. `ID` reads 0x7D3A0002 and IDCODE 0x27D3A001.
+- The ECO stage is a script on the base's routed database that finds its
+  objects by name: 50 cells (5 scan registers on an ungated `clk` leaf, one
+  in each of chains 9 to 13), every base cell fixed. Sign-off's `equiv`
+  and `rtl` prove it against the resynthesized copy and its RTL.
+- DRT-1231 is explained. A routed database read back into a new session
+  holds hundreds of violations by the router's own checker (664 on the
+  route stage's own database, whose router ended at 0), so an incremental
+  route repairs and reroutes untouched nets all over the block, with pin
+  access that the database stores inconsistently. The ECO now holds every
+  untouched routed net as fixed metal and clears the stored pin access, so
+  the router routes only the changed nets, and the stage fails if any held
+  net's wires change, any net is left unrouted or the router stops.
+- Revision 2 has its own sign-off configuration
+  (`signoff/yotei_dmap_revision2.toml`) with the same locked limits,
+  `[frozen]` on ports, pins, pin order, outline, placement and clock tree
+  (the five new registers excepted), goals on cells added, nets rerouted and
+  the hold margin, and a fault that plants revision 1's hold and must fail
+  the bench. The settings both configurations share are in
+  `signoff/yotei_dmap.common.toml`.
+- The bench of revision 2 adds `holdover`, `relock` and `bist_holdover`
+  (loss of lock at real frame spacing, frames two cycles apart around the
+  relock, the first frames after BIST with `SKEW` 192 on one lane, lock lost
+  and regained within a frame, `LOOP_ENABLE` toggled in holdover). CI runs
+  the function checks of both revisions.
+
+## What changed from v1.1 to v1.2
 
 - The flow repeats. `optimize_mirroring`, whose answer followed heap
   addresses, is gone from the placement, clock tree and hold stages: every
@@ -205,6 +235,17 @@ when the contents of its inputs change. `build/` holds every result and is
 rebuilt from the committed files. `make check-rtl-equiv` and its bad case,
 which take about an hour each, run apart from it.
 
+Revision 2 builds on top of that: `make revision2-signoff` (which `make
+signoff` also runs after the base's sign-off) applies `eco/revision2.patch`
+to a copy of the sources (`make revision2-source`), synthesizes the copy
+(`make revision2-synth`, the netlist that `equiv` compares with), runs the
+ECO on the base's `vt_swap` database (`make revision2-eco`), then
+`revision2-final` and `revision2-handoff` into
+`build/revision2/yotei_dmap`, the own checks on revision 2's final netlist
+against its own benches, ICL and PDL (`make revision2-checks`), its records
+(`make revision2-record-results`) and `signoff run
+signoff/yotei_dmap_revision2.toml`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -219,5 +260,6 @@ which take about an hour each, run apart from it.
 | `doc/` | Specification, interface, test access, integration notes, design review |
 | `flow/` | Synthesis, floorplan, grid, placement, scan, clock tree, hold, routing, ECO, final and hand-off scripts, constraints by mode |
 | `scripts/` | Own checks, their bad-input fixtures, the layout picture and insertion-delay readers, and the CI script |
-| `signoff/` | Sign-off configuration, the specification's limits and the pending list |
+| `eco/` | Revision 2: the patch of its sources and its design description |
+| `signoff/` | Sign-off configurations of both revisions, the specification's limits and the pending list |
 | `runs/` | Run table and run records |
