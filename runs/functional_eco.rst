@@ -162,12 +162,13 @@ cells:
            bbox = (86.3590, 37.3320) - (86.3960, 37.3500) on Layer M2
 
 A held M1 or M2 wire that runs over a new cell can cover its pins, and the
-router cannot move it. Such nets are now routed again with the changed
-ones, guided by their global routes from the route stage: 140 nets for the
-patch. The route then went from 453 violations to 0 in six iterations, and
-``frozen`` read 50 cells added and 228 nets rerouted, with no cell moved,
-removed or resized. Nets that a route still reports against a changed one
-are released for a second pass, up to three; none was needed.
+router cannot move it. Such signal nets are now routed again with the
+changed ones, guided by their global routes from the route stage. Clock
+nets are never released, so that no clock latency moves. For the patch
+that is 123 nets (with the clock nets too it was 140, and the route went
+from 453 violations to 0 in six iterations). Nets that a route still
+reports against a changed one are released for a second pass, up to
+three; no run needed one.
 
 Hold
 ----
@@ -176,7 +177,9 @@ The stage then extracts, mends hold in ``shift`` and in ``tap`` with the
 test straps free (as the v1.2 ECO stage does) to 8 ps at SS, TT and FF with
 new buffers only, routes what changed in the same way, and repeats until a
 round adds nothing, at most three rounds. The last extraction is timed in
-every mode.
+every mode with its own constraints. In the development run with every fix
+above (edit and rounds at 8 threads, with two base builds running beside
+it):
 
 .. list-table::
    :header-rows: 1
@@ -185,33 +188,34 @@ every mode.
      - ``shift`` under 8 ps before repair (worst)
      - ``tap`` under 8 ps
      - Buffers
-     - Nets routed (changed and crossing)
+     - Nets routed (changed, crossing)
+   * - Edit
+     - 
+     - 
+     - 
+     - 103, 123
    * - 1
-     - 15 scan inputs (-5.0 ps, ``u_egress_buf.g_lane[3].wr_stage[19]_reg/SI``,
+     - 15 scan inputs (-4.6 ps, ``u_egress_buf.g_lane[3].wr_stage[19]_reg/SI``,
        the link behind ``delivered[3]``), 5 across clock branches (+6.0),
        2 from ports (+8.0)
      - none
-     - 23
-     - 45 and 84
+     - 22
+     - 44, 76
    * - 2
-     - 4 across clock branches (-5.9 ps,
-       ``u_egress_buf.g_lane[3].bypass_stage[43]_reg/D``), 2 scan inputs
-       (+7.0)
-     - none
-     - 7
-     - 14 and 20
-   * - 3
-     - 1 across clock branches (+5.5), 1 scan input (+7.7)
+     - 1 across clock branches (+7.9), 1 scan input (+7.5)
      - none
      - 2
-     - 4 and 6
+     - 4, 8
+   * - 3
+     - none
+     - none
+     - 0
+     - 
 
-Round 2's misses were not there before round 1 routed: the nets that
-crossed round 1's buffers were routed again and moved hold on their own
-paths. After round 3 no endpoint of any mode was under 8 ps. The last
-reading, with ``func``, ``capture``, ``mbist`` and ``tap`` each timed with
-the test straps free as the repair saw them (the stage now times each mode
-with its own constraints), was setup +13.8 ps at SS
-(``u_apb_regs.u_center_gate.u_icg/ENA``), +143.3 at TT and +177.4 at FF,
-and hold +20.3, +12.4 and +8.1 ps (``in_data[102]_reg/D`` at FF); ``shift``
-held +8.1 ps at FF and +9.6 at TT.
+The last reading had no endpoint under 8 ps in any mode: setup +9.8 ps at
+SS (``frame_error[3]_reg/D``), +143.3 at TT and +177.4 at FF, and hold
++20.8, +12.8 and +8.1 ps (``in_data[102]_reg/D`` at FF) in the four
+at-speed modes; ``shift`` held +8.1 ps at FF and +9.6 at TT. In an earlier
+development run, whose later sessions left nets unrouted, round 2 found
+misses (-5.9 ps) that round 1's routing had made on paths beside its
+buffers; with every net routed the rounds converged as above.

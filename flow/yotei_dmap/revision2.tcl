@@ -322,15 +322,15 @@ proc cell_buckets {insts} {
   return $buckets
 }
 
-# Whether a wire reaches into a new cell on the pin layers
-proc crosses_cells {shapes buckets} {
+# Whether a wire reaches into a new cell on the given layers and vias
+proc crosses_cells {shapes buckets layers vias} {
   foreach shape $shapes {
     if {[lindex $shape 0] eq "via"} {
       lassign $shape - via x y
-      if {[$via getName] ni {VIA12 VIA23}} continue
+      if {[$via getName] ni $vias} continue
       set box [list $x $y $x $y]
     } else {
-      if {[[lindex $shape 1] getName] ni {M1 M2}} continue
+      if {[[lindex $shape 1] getName] ni $layers} continue
       set box [lrange $shape 2 5]
     }
     lassign $box x0 y0 x1 y1
@@ -348,15 +348,23 @@ proc crosses_cells {shapes buckets} {
 
 # A routed signal net whose M1 or M2 wire reaches into a new cell is routed
 # again with the changed nets rather than held, because its wire can cover
-# the new cell's pins. Clock nets stay held, so that no clock latency
-# moves. A released net keeps its global routes from the route stage, which
-# guide it.
+# the new cell's pins. A clock net is released only where its M1 wire or
+# a V1 via lies in a new cell, which shorts to the cell's own metal without
+# the router seeing it (held as fixed metal, it is not checked against the
+# cell): in a development run a held clock leaf shorted so to
+# u_clock_recovery.delivered[3]_reg. A released net keeps its global routes
+# from the route stage, which guide it.
 proc release_crossing_nets {new_insts report} {
   set buckets [cell_buckets $new_insts]
   set released {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    if {[crosses_cells [wire_shapes [$net getWire]] $buckets]} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} {
+      set crossing [crosses_cells [wire_shapes [$net getWire]] $buckets {M1} {VIA12}]
+    } else {
+      set crossing [crosses_cells [wire_shapes [$net getWire]] $buckets {M1 M2} {VIA12 VIA23}]
+    }
+    if {$crossing} {
       lappend released $net
     }
   }
