@@ -225,6 +225,33 @@ record of each run is the file named in the first column.
      - 43,887
      - 6,296
 
+   * - :doc:`functional_eco` one-buffer trials
+     - One buffer ahead of the phase clock gate's enable on the ``vt_swap``
+       database of v1.2 (build A), routed as the v1.2 ECO stage routed, then
+       with the untouched nets held
+     - Detailed route of two nets
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - DRT-1231 at an untouched pin with 455 violations in the first
+       iteration; held: 0 in 51 s
+     - 43,723
+     - 6,284
+   * - :doc:`functional_eco` development run
+     - Revision 2 ECO of d9430e7 by hand on the ``vt_swap`` database of
+       v1.2 (build A), then the final stage; sign-off of revision 2 cut
+       short after ``lvs``
+     - Final database, views
+     - +9.8 (all four modes, SS)
+     - 0
+     - +8.1 (FF, every mode)
+     - not judged
+     - 0 (router); ``lvs``: one short of a held clock leaf into
+       ``u_clock_recovery.delivered[3]_reg``, mended in 2ecbca3
+     - 43,796
+     - 6,292
+
 Records that are not flow runs of the whole block:
 
 * :doc:`flop_polarity`: the three-register case through the flow's

@@ -164,11 +164,24 @@ cells:
 A held M1 or M2 wire that runs over a new cell can cover its pins, and the
 router cannot move it. Such signal nets are now routed again with the
 changed ones, guided by their global routes from the route stage. Clock
-nets are never released, so that no clock latency moves. For the patch
-that is 123 nets (with the clock nets too it was 140, and the route went
-from 453 violations to 0 in six iterations). Nets that a route still
-reports against a changed one are released for a second pass, up to
-three; no run needed one.
+nets were first never released, so that no clock latency would move, and
+for the patch that was 123 nets (with the clock nets too it had been 140,
+and the route went from 453 violations to 0 in six iterations). Sign-off's
+``lvs`` on the final database of that run then found one short:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: clknet_2_1__leaf_u_apb_regs.g_counter[8].count_clk
+           to the inside of u_clock_recovery.delivered[3]_reg
+
+A held net is fixed metal to the router, and so is a placed cell, so the
+router does not check one against the other, and a clock wire's M1 or V1
+via that lies where a new cell was legalized shorts to the cell's own metal
+unseen. Since 2ecbca3 a clock net is released where its M1 wire or a V1 via
+lies in a new cell, and a signal net where its M1 or M2 wire or a V1 or V2
+via does. Nets that a route still reports against a changed one are
+released for a second pass, up to three; no run needed one.
 
 Hold
 ----

@@ -151,39 +151,49 @@ the full RTL at `DECODE_WIDTH` 2, the testbench and the function checks of
 sign-off, the flow from synthesis through scan, clock tree, hold repair,
 routing, the ECO and the threshold swap to filler, GDS and extraction, the
 hand-off views with their read-back check, and the project's own checks.
-The decode width is settled at 2 after a second attempt at 4
-(`runs/sizing.rst`). In the release run every sign-off group passed, `rtl`
-among them, and so did every own check on the final netlist; the release
-sign-off passed on the same database. The views, the two final-netlist
-records and the integration notes (`doc/integration.rst`) come from that
-run. `runs/signoff.csv` is the release run's record, written by sign-off's
-`--record`.
+Revision 1, release v1.2, is signed off and rebuilds byte for byte; its
+records (`runs/release_run.rst`, `runs/final_netlist_bist.rst`,
+`runs/final_netlist_tap.rst`) stand. For revision 2 the specification, the
+patch, its bench (with the three new runs and the fault), the ECO stage and
+its sign-off configuration are in place. Its function checks pass in CI,
+and its ECO proves equal to the resynthesized copy and to its RTL, keeps
+every frozen item, and times hold to at least +8.1 ps in every mode in a
+development run (`runs/functional_eco.rst`).
 
 Open:
 
+- The revision 2 sign-off of a clean `make signoff` is recorded in
+  `runs/functional_eco.rst` (section The clean run) with the state it
+  reached; until that section reports SIGNOFF PASS and `--release`,
+  revision 2 is not signed off.
+- The half of DRT-1231's cause that blames the stale pin access is
+  inferred, not shown: a whole-block incremental route with the stored pin
+  access cleared was not run, because the ECO no longer needs one.
 - Repeatable builds are shown on this machine, with its one OpenROAD,
   Yosys and KLayout, at 8 threads: a build at another thread count builds
   another layout, and one on another machine was not tried
   (`runs/repeatable_runs.rst`).
-- The hold margin is met by 0.013 ps: +6.013 ps at FF against the goal's
-  +6 ps. The ECO's own detailed route lays every signal and clock wire
-  again after its repairs, and took the worst FF hold from 8.0 ps before it
-  to 6.0 ps after it. A trial with a 10 ps target ended at +5.6 ps on another path, failing the goal. Keeping the clock wires through that
-  route, or a repair that reads the new wires' parasitics, is the next
-  step; neither was tried (`runs/hold_margin.rst`).
-- Two mutants survive in the release run's draw, with no test: a BIST RAM
-  enable stuck at 1 in idle cycles (`rtl/ydm_sram_256x34.sv:25`), which only
-  adds reads that nothing uses, and a counter's saturation bit
+- Two mutants survive in the base draw, with no test: a BIST RAM enable
+  stuck at 1 in idle cycles (`rtl/ydm_sram_256x34.sv:25`), which only adds
+  reads that nothing uses, and a counter's saturation bit
   (`rtl/ydm_apb_regs.sv:502`), which needs 2^32 events. The bench may not
   reach inside the design, so neither a look at the macro pins nor a force
-  is open to it. A third, bit 2 of the gearbox's next phase inverted in the
-  sum of head mask bit 32 (`rtl/ydm_gearbox.sv:101`), is proved equivalent
-  by sign-off: that bit is `phase_next < 96`, and inverting bit 2 keeps a
-  phase inside its aligned group of eight.
+  is open to it. Revision 2's draw has the same two survivors. A second
+  draw of revision 2 (`--seed 7`) caught 25 of 30, under the bar of 26,
+  and 17 of 20, with survivors in revision 1 logic (reset synchronizer,
+  ingress SRAM stage, decoder marker check, a counter, the egress march and
+  `ready_next`) that have no new test.
+- The revision 2 bench knows when lock falls and returns only from what it
+  drove and from STATUS reads, so the exact cycle is known to within the
+  reads that follow. A loop that holds a few cycles early or late is caught
+  only where a frame start falls in that window, and the tests keep frame
+  starts out of it. The standard mutant draw hits two mutants in the clock
+  recovery and none in the holdover logic.
+- The phase accumulator's saturation (`ydm_clock_recovery.sv`, more than
+  32,767 blocks in one running frame) is not reached by any test.
 - The threshold swap's mode checks undo a swap only for hold; they report
   setup in each mode and do not act on it, on the reasoning that a faster
-  cell only shortens paths. In the release run the stage swapped nothing.
-  Its hold check now times SS, TT and FF.
+  cell only shortens paths.
 - The RTL assertions fire from a random initial state before reset has
   acted, so `make check-assertions` runs from the zero state only.
 - The ICL and PDL are checked only by the project's own replay, not by an
