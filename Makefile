@@ -229,7 +229,7 @@ revision2-eco: vt_swap revision2-synth
 revision2-final: revision2-eco
 	$(STAGE) $(REV2_BUILD)/final --inputs $(REV2_ECO_ODB) flow/revision2_final.tcl flow/final.tcl flow/stream.py \
 	  $(CLOSING_INPUTS) --outputs $(REV2_FINAL_ODB) $(REV2_BUILD)/final/$(DESIGN).gds $(REV2_BUILD)/final/$(DESIGN).v \
-	  $(REV2_BUILD)/final/$(DESIGN).scan_chains -- $(REV2_OPENROAD) flow/revision2_final.tcl
+	  $(REV2_BUILD)/final/$(DESIGN).scan_chains -- env BUILD_DIR=$(REV2_BUILD) $(OPENROAD) flow/revision2_final.tcl
 
 # The same views as the base's hand-off, with revision 2's ICL and PDL in
 # place of the frozen ones that flow/handoff.tcl copies from test/
