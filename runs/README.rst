@@ -252,6 +252,19 @@ record of each run is the file named in the first column.
      - 43,796
      - 6,292
 
+   * - :doc:`functional_eco` clean run
+     - Revision 2 of 391ad28 from empty build folders in two checkouts
+       (builds A and B, 8 threads); sign-off of revision 2 on build A
+     - Final database, views
+     - +8.1 (all four modes, SS)
+     - 0
+     - +7.7 (FF, sign-off)
+     - not judged
+     - router 0; sign-off ``routing`` and ``drc``: spacing between
+       rerouted and held nets; ``electrical``: slew 0.470 ns
+     - 43,797
+     - 6,292
+
 Records that are not flow runs of the whole block:
 
 * :doc:`flop_polarity`: the three-register case through the flow's

@@ -232,3 +232,123 @@ at-speed modes; ``shift`` held +8.1 ps at FF and +9.6 at TT. In an earlier
 development run, whose later sessions left nets unrouted, round 2 found
 misses (-5.9 ps) that round 1's routing had made on paths beside its
 buffers; with every net routed the rounds converged as above.
+
+The clean run
+-------------
+
+Two clean checkouts of 391ad28 (build A in ``/var/cache``, build B in a
+much longer path and a shell with only ``PATH`` and ``HOME``), each
+``make revision2-handoff THREADS=8`` from empty build folders, on one
+machine side by side. The first attempt, at 2ecbca3, stopped at
+``revision2-final``: the stage runner starts its command without a shell,
+and the command began with a ``BUILD_DIR=`` assignment; 391ad28 runs it
+through ``env``. The ECO stage itself is keyed on the same inputs and
+command in both commits.
+
+ECO stage of build A (1,688 s at 8 threads; ``eco.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``shift`` under 8 ps before repair (worst)
+     - ``tap``
+     - Buffers
+     - Nets routed (changed, crossing a new cell)
+     - Router violations
+   * - Edit
+     -
+     -
+     - 50 cells (5 registers)
+     - 103, 139
+     - 0 after pass 1
+   * - Round 1
+     - 15 scan inputs (-4.9 ps), 5 across clock branches (+6.0), 2 from
+       ports (+8.0)
+     - none
+     - 23
+     - 45, 81
+     - 0 after pass 1
+   * - Round 2
+     - 1 across clock branches (+7.9), 1 scan input (+7.7)
+     - none
+     - 2
+     - 4, 10
+     - 0 after pass 1
+   * - Round 3
+     - none
+     - none
+     - 0
+     -
+     -
+
+The stage's last timing (``corners.rpt``, every mode, with its own
+constraints, on the round 3 extraction) against v1.2's release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - v1.2 (release run)
+     - Revision 2, ECO stage of build A
+     - Revision 2, sign-off of build A
+   * - Setup at SS, at-speed modes
+     - +14.9 ps
+     - +8.1 ps (``frame_error[3]_reg/D``)
+     - +8.1 ps (``setup_slack_ns`` 0.008146)
+   * - Setup at TT, FF
+     - +142.8, +177.6 ps
+     - +142.8, +175.4 ps (``in_data[42]_reg/D``)
+     - not read
+   * - Hold at FF, every mode
+     - +6.0 ps (6.013)
+     - +8.1 ps (``u_egress_buf.g_lane[2].bypass_delay_valid_reg/SI``)
+     - +7.7 ps (``hold_slack_ns`` 0.007732), goal of +6 ps met
+   * - Hold at SS, TT (at-speed modes)
+     - +19.9, +11.1 ps
+     - +20.8, +12.8 ps
+     - not read
+
+Build B gave the same files: ``scripts/compare_builds.py`` on the two
+``build/revision2/yotei_dmap`` folders with ``--stages
+lib,synth,eco,final,handoff`` reported 67 of 67 result files identical.
+The hand-off LEF is byte-identical to the base's hand-off LEF of the same
+build and has v1.2's hash (``320dd6c545a7e3c0``, :doc:`repeatable_runs`). The five SDC views differ from the base's only in the reference pin
+of the TAP ports (``tdi``, ``tms``, ``tdo``, ``tdo_en``):
+``u_sib_net.u_status_sync.stage[0][13]_reg/CLK`` in place of
+``u_tap.id_shift[29]_reg/CLK``, since released ``tck`` leaves moved the
+register nearest the mean arrival; the ``mbist`` view differs in 1,856
+further lines, which were not read.
+
+On build A's revision 2 database, ``make check-handoff`` with the revision
+2 hand-off folder passed, and so did the own checks on the revision 2 final
+netlist that ran (``xprop``, ``bist``, ``bist-stuck``, ``tap`` and their
+bad-input runs); the records ``final_netlist_bist_revision2`` and
+``final_netlist_tap_revision2`` come from that netlist (BIST PASS, 12
+macros in 7,123 core cycles; TAP PASS, IDCODE 0x27D3A001).
+
+Sign-off of revision 2 (``signoff run signoff/yotei_dmap_revision2.toml -j
+8 --record`` on build A; excerpt in ``signoff_revision2_clean_run.txt``)
+ended **SIGNOFF FAIL**: 26 groups passed, among them ``frozen`` (cells
+added 75, removed 0, moved 0, resized 0, nets rerouted 328), ``equiv``,
+``rtl``, ``lvs``, ``slack``, ``clocks``, ``bench``, ``mutants``,
+``goals`` (5 of 5) and ``faults`` (the planted revision 1 hold fails the
+bench); three failed:
+
+* ``electrical``: slew over Liberty's 0.32 ns limit at 17 pins at SS and 2
+  at TT, worst 0.470 ns at ``eco2_no_frame_start/A``. A patch gate's input
+  net drives many loads without a buffer; the ECO runs no design repair on
+  the nets it changes.
+* ``routing`` (10 of 14 rules failed) and ``drc`` (M2.S.6 9 markers, M3.S.6
+  22, M4.S.2 2): corner-to-corner and end-of-line spacing between a rerouted
+  net and a held one, for instance ``_00894_`` and ``delaynet_16_clk`` on
+  M3, and ``clknet_0_tck`` against ``clknet_3_3__leaf_tck`` on M4. The
+  router ended each pass at 0 violations, so it does not judge these rules
+  between a net it routes and a held net's special wires.
+
+``--release`` was not run, and ``make signoff SIGNOFF_ARGS=--record`` was
+not run on a clean checkout; the base's sign-off was not run again in this
+build. Two fixes are next: buffer or size the patch's high-fanout nets
+before placement of the new cells, and after the last route check every
+rerouted net against the held wires with the router's own DRC on the
+restored database, releasing the nets it names for another pass.

@@ -1,0 +1,95 @@
+Revision 2 netlist memory BIST
+==============================
+
+The memory BIST program ran from the TAP pins of the netlist below, with the core clock at 941 ps
+and ``tck`` at 20 ns, once as it is (``make revision2-check-bist``) and once with read data bit 5 of
+``u_egress_buf.u_lane1_hi`` held at 1 (``make revision2-check-bist-stuck``). Each macro's status is
+its ``FAIL`` bit as read through the IJTAG network at the TAP. This record was written by
+``scripts/sim/result_record.py`` from the two simulation logs.
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Netlist
+     - ``build/revision2/yotei_dmap/final/yotei_dmap.v``
+   * - Run
+     - make revision2-signoff steps on 391ad28
+   * - Stage key
+     - ``204a5f2ae689834724447b0b0819a9a13da57cc247dc1679b1b417d9bd16d4d4`` (``inputs.sha256`` of the stage folder)
+   * - Netlist SHA-256
+     - ``be94e02f53196052d7b840956874dff4a28ebc0f38893dd1c1dfbafa92e43128``
+   * - Checkout
+     - ``391ad2895747b530092679d2712d72a06bb8045a``
+   * - Sources
+     - ``build/revision2/src`` (benches, ICL and PDL)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Status
+     - Status with bit 5 of ``u_egress_buf.u_lane1_hi`` stuck at 1
+   * - ``u_egress_buf.u_lane0_lo``
+     - pass
+     - pass
+   * - ``u_egress_buf.u_lane0_hi``
+     - pass
+     - pass
+   * - ``u_egress_buf.u_lane1_lo``
+     - pass
+     - pass
+   * - ``u_egress_buf.u_lane1_hi``
+     - pass
+     - FAIL
+   * - ``u_egress_buf.u_lane2_lo``
+     - pass
+     - pass
+   * - ``u_egress_buf.u_lane2_hi``
+     - pass
+     - pass
+   * - ``u_egress_buf.u_lane3_lo``
+     - pass
+     - pass
+   * - ``u_egress_buf.u_lane3_hi``
+     - pass
+     - pass
+   * - ``u_ingress_buf.u_bank0``
+     - pass
+     - pass
+   * - ``u_ingress_buf.u_bank1``
+     - pass
+     - pass
+   * - ``u_ingress_buf.u_bank2``
+     - pass
+     - pass
+   * - ``u_ingress_buf.u_bank3``
+     - pass
+     - pass
+
+The program took 7,123 core cycles, within the specification's 50,000, and 7,123 with the stuck bit.
+The plain run ended in ``BIST PASS``. With the stuck bit, ``u_egress_buf.u_lane1_hi`` failed, and
+the run ended in ``BIST PASS``, which is a pass only when exactly the stuck macro fails.
+
+Lines of the plain run:
+
+::
+
+   BIST status 0x0f00f after 1 reads, DONE read 4782 core cycles after step 5
+   BIST cycles 7123
+   BIST PASS
+
+
+Lines of the stuck-bit run:
+
+::
+
+   BIST status 0x0f08f after 1 reads, DONE read 4782 core cycles after step 5
+   BIST cycles 7123
+   BIST PASS
+
+
+The simulation is zero-delay, so it shows function only. Timing of the BIST paths is left to
+sign-off in the ``mbist`` and ``tap`` modes.

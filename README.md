@@ -25,8 +25,11 @@ changes are `eco/revision2.patch`, which make applies to a copy under
 `build/revision2/src`. The ECO (`make revision2-eco`) patches the base's
 last routed database before fill, routes only the nets it changed, mends
 hold and writes revision 2's final database and views. Its record is
-`runs/functional_eco.rst`. See "What is closed and what is open" for the
-state of its sign-off.
+`runs/functional_eco.rst`. Its sign-off fails in three groups on the
+clean build of 391ad28 (see "What is closed and what is open"), so release
+v1.2 (targets table below, from its release run of 6b9aa5a) is the
+signed-off design and no revision 2 release is tagged. The layout of
+revision 2 from that build is `runs/route_revision2.png`.
 
 ## What changed since v1.2 (revision 2)
 
@@ -162,10 +165,17 @@ development run (`runs/functional_eco.rst`).
 
 Open:
 
-- The revision 2 sign-off of a clean `make signoff` is recorded in
-  `runs/functional_eco.rst` (section The clean run) with the state it
-  reached; until that section reports SIGNOFF PASS and `--release`,
-  revision 2 is not signed off.
+- Revision 2 is not signed off. Its clean build of 391ad28 (two
+  checkouts, identical revision 2 files) ends SIGNOFF FAIL in three groups
+  (`runs/functional_eco.rst`, section The clean run;
+  `runs/signoff_revision2_clean_run.txt`): `electrical` (slew up to
+  0.470 ns against 0.32 at a patch gate's input net, which the ECO does
+  not buffer), and `routing` and `drc` (corner-to-corner and end-of-line
+  spacing between rerouted nets and held ones, which the router does not
+  judge against held special wires). 26 groups pass, `frozen`, `equiv`,
+  `rtl`, `lvs`, `slack` (+8.1 ps setup at SS), `goals` (hold +7.7 ps) and
+  `faults` among them. `--release` and a clean `make signoff` with both
+  revisions were not run. Release v1.2 stays the signed-off design.
 - The half of DRT-1231's cause that blames the stale pin access is
   inferred, not shown: a whole-block incremental route with the stored pin
   access cleared was not run, because the ECO no longer needs one.
