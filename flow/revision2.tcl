@@ -147,6 +147,13 @@ foreach flop $eco_new_flops {
   close $handle
 }
 
+# New pins far from their signal's driver read it through a buffer placed
+# next to that driver
+set far_buffers [eco_buffer_far_loads [concat $eco_new_cells $eco_new_flops] $eco_far_load_um $port_buffer_cell]
+set handle [open $report a]
+puts $handle "revision2: [llength $far_buffers] buffers for new pins more than $eco_far_load_um um from their driver"
+close $handle
+
 # Legal places for the new cells, every base cell locked meanwhile
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

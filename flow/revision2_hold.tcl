@@ -29,6 +29,16 @@ set report $out_dir/eco.rpt
 if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
   report_corners "$mode final" $out_dir/corners.rpt
   report_hold_classes "$mode final" $report $eco_hold_margin
+  # Liberty's slew, capacitance and fanout limits, as sign-off's electrical
+  # check reads them; the stage reports them, and sign-off judges
+  set handle [open $out_dir/electrical.rpt a]
+  puts $handle "$mode final"
+  close $handle
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/electrical.rpt
+  set handle [open $report a]
+  puts $handle [format "revision2 %s final: %d slew, %d capacitance and %d fanout violations" $mode \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  close $handle
   exit
 }
 if {$mode ni $eco_strapped_modes} {

@@ -13,6 +13,9 @@
 #   so those D pins get an XOR with the decode that selects the constant.
 
 set eco_prefix eco2_
+# A new pin farther than this from its signal's driver reads the signal
+# through a buffer next to the driver (eco_buffer_far_loads)
+set eco_far_load_um 25
 
 proc eco_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -253,6 +256,72 @@ proc revision2_patch {tap_capture_flop} {
   }
 }
 
+# A net on which a new cell reads a signal far from the signal's driver gets
+# a buffer next to that driver, which takes over the far new pins: the
+# driver then sees a short stub, and the buffer drives the long wire. In the
+# first clean run of revision 2, sign-off's electrical check read 0.470 ns
+# of slew at eco2_no_frame_start/A (Liberty's limit 0.32 ns), where the OR
+# gate beside the loop read in_valid_reg's QN from the far side of the block
+# on that register's own small driver. On a base net only new pins move to
+# the buffer, so the base's own pins keep their timing. Clock nets and ports
+# are left as they are. Returns the new buffers.
+proc eco_buffer_far_loads {new_insts max_distance_um buffer_master} {
+  global eco_prefix eco_new_cells
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    error "revision2: no master $buffer_master"
+  }
+  set new_names {}
+  foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+  }
+  set nets {}
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  set buffers {}
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set box [$driver_inst getBBox]
+    set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {![dict exists $new_names [$load getName]]} continue
+      lassign [$load getLocation] lx ly
+      if {abs($lx - $dx) + abs($ly - $dy) > $max_distance_um * $dbu} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} continue
+    set index [llength $buffers]
+    set buffer [odb::dbInst_create $block $master ${eco_prefix}far_buffer_$index]
+    set output [odb::dbNet_create $block ${eco_prefix}far_buffer_${index}_out]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$dx - [$master getWidth] / 2}] [lindex [$driver_inst getLocation] 1]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    lappend eco_new_cells $buffer
+    puts "revision2: [$buffer getName] next to [$driver_inst getName] takes [llength $far] far pins of $name"
+  }
+  return $buffers
+}
+
 # One-hot flop of the TAP's Capture-DR state, from the FSM recoding table
 # that Yosys wrote into the base synthesis log (state code 6, IEEE 1149.1)
 proc tap_capture_flop {log} {
@@ -458,6 +527,64 @@ proc report_nets {drc_file} {
   }
   close $handle
   return [dict keys $nets]
+}
+
+# Markers of a report of the router's checker, each as its type, layer and
+# box, with the nets that it names
+proc check_markers {check_file} {
+  if {![file exists $check_file]} {
+    error "revision2: no report of the router's checker at $check_file"
+  }
+  set markers {}
+  set type ""
+  set nets {}
+  set handle [open $check_file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {violation type:\s*(.*\S)} $line -> found]} {
+      set type $found
+      set nets {}
+    } elseif {[regexp {srcs:} $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend nets $name
+      }
+    } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+      if {$type eq ""} {
+        close $handle
+        error "revision2: a marker without a type in $check_file: $line"
+      }
+      lappend markers [list "$type $layer [string map {" " ""} $box]" $nets]
+      set type ""
+    }
+  }
+  close $handle
+  return $markers
+}
+
+# Markers of a report of the router's checker that the base's report does
+# not have, each as a line of type, layer, box and nets. A database read
+# back into a new session gives this checker hundreds of markers that
+# sign-off's routing check leaves out (the section on DRT-1231 in the ECO
+# record), so only markers new since the base count. Returns the markers
+# and the signal and clock nets that they name.
+proc new_markers {check_file base_file} {
+  set base {}
+  foreach marker [check_markers $base_file] {
+    dict set base [lindex $marker 0] 1
+  }
+  set found {}
+  set nets {}
+  foreach marker [check_markers $check_file] {
+    lassign $marker key names
+    if {[dict exists $base $key]} continue
+    lappend found "$key $names"
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $name 1
+      }
+    }
+  }
+  return [list $found [dict keys $nets]]
 }
 
 # Detailed routing of the nets without wires. A held net that the router

@@ -1,0 +1,84 @@
+# Revision 2 ECO, check sessions: the router's own checker on the whole
+# block, as sign-off's routing check runs it, in a session of its own on a
+# database read back from disk.
+#
+# CHECK_BASE=1 checks the base database ($::env(DATABASE)) and keeps its
+# report as the reference (check_base.rpt): a routed database read back
+# gives this checker hundreds of markers that sign-off leaves out.
+#
+# Otherwise the stage's database is checked, and markers that the base does
+# not have are counted into check.new. While the router routes the changed
+# nets, every other routed net is fixed metal to it, and in the first clean
+# run of revision 2 it left corner, end-of-line and metal spacing faults
+# between rerouted and held nets that only sign-off saw. The nets that the
+# new markers name, changed or held, lose their wires and are routed again
+# as the other sessions route (revision2_route), and the database is saved.
+# With CHECK_LAST=1 a new marker fails the session instead.
+source flow/closing.tcl
+source flow/checks.tcl
+source flow/yotei_dmap/scan.tcl
+source flow/yotei_dmap/eco.tcl
+source flow/yotei_dmap/revision2.tcl
+
+set out_dir $build_dir/eco
+file mkdir $out_dir
+set report $out_dir/eco.rpt
+set base_file $out_dir/check_base.rpt
+set corner_libs $routed_corner_libs
+read_corner_views
+
+proc log_line {line} {
+  global report
+  puts $line
+  set handle [open $report a]
+  puts $handle $line
+  close $handle
+}
+
+if {[info exists ::env(CHECK_BASE)] && $::env(CHECK_BASE)} {
+  read_db $::env(DATABASE)
+  set start [clock seconds]
+  drt::check_drc -output_file $base_file
+  log_line "revision2 check: the base database gives [llength [check_markers $base_file]] markers\
+    in [expr {[clock seconds] - $start}] s, kept as the reference"
+  exit
+}
+
+set tag $::env(CHECK_TAG)
+set last [expr {[info exists ::env(CHECK_LAST)] && $::env(CHECK_LAST)}]
+read_db $build_dir/eco/$design.odb
+set block [ord::get_db_block]
+set check_file $out_dir/check_$tag.rpt
+set start [clock seconds]
+drt::check_drc -output_file $check_file
+lassign [new_markers $check_file $base_file] found nets
+set handle [open $out_dir/check.new w]
+puts $handle [llength $found]
+close $handle
+log_line "revision2 check $tag: [llength [check_markers $check_file]] markers in\
+  [expr {[clock seconds] - $start}] s, [llength $found] of them new since the base, naming [llength $nets] nets: $nets"
+foreach marker $found {
+  log_line "revision2 check $tag: new marker $marker"
+}
+if {![llength $found]} {
+  exit
+}
+if {$last} {
+  error "revision2: [llength $found] markers of the router's checker left after the last check"
+}
+if {![llength $nets]} {
+  error "revision2: the new markers name no net that can be routed again"
+}
+
+# The named nets lose their wires and keep their global routes
+foreach name $nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set_routing_layers -signal $route_bottom_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+revision2_route $out_dir/drc_check_$tag.rpt $report
+check_macros
+check_supplies
+save_stage eco
