@@ -205,8 +205,9 @@ revision2-synth: revision2-source
 # until a round adds nothing, at most three; then every mode is timed on the
 # last extraction. After each session that routes, the router's checker runs
 # on the whole block in a session of its own, against its reading of the
-# base database, and the nets of new markers are routed again, up to three
-# times; a marker left at the fourth check fails the stage.
+# base database (checked first), and the nets of new markers
+# are routed again, up to three times; a marker left at the fourth check
+# fails the stage.
 REV2_ECO_INPUTS := $(VT_ODB) $(BUILD_DIR)/vt_swap/$(DESIGN).scan_chains $(BUILD_DIR)/synth/yosys.log \
   flow/revision2.tcl flow/revision2_hold.tcl flow/revision2_check.tcl flow/yotei_dmap/revision2.tcl \
   flow/extract.tcl flow/yotei_dmap/eco.tcl $(CLOSING_INPUTS)
@@ -217,11 +218,11 @@ revision2-eco: vt_swap revision2-synth
 	  'rm -f $(REV2_BUILD)/eco/*.rpt $(REV2_BUILD)/eco/*.added $(REV2_BUILD)/eco/check.new && \
 	   check() { \
 	     for pass in 1 2 3 4; do \
-	       CHECK_TAG=$${1}_$$pass CHECK_LAST=$$([ $$pass = 4 ] && echo 1 || echo 0) \
+	       MODE=$${1}_$$pass ECO_ROUTE=$$([ $$pass = 4 ] && echo 0 || echo 1) \
 	         $(REV2_OPENROAD) flow/revision2_check.tcl || return 1; \
 	       [ "$$(cat $(REV2_BUILD)/eco/check.new)" = 0 ] && return 0; \
 	     done; return 1; } && \
-	   CHECK_BASE=1 DATABASE=$(VT_ODB) $(REV2_OPENROAD) flow/revision2_check.tcl || exit 1; \
+	   MODE=base DATABASE=$(VT_ODB) $(REV2_OPENROAD) flow/revision2_check.tcl || exit 1; \
 	   DATABASE=$(VT_ODB) $(REV2_OPENROAD) flow/revision2.tcl || exit 1; \
 	   check edit || exit 1; \
 	   for round in 1 2 3 4; do \

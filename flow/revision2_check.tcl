@@ -2,9 +2,12 @@
 # block, as sign-off's routing check runs it, in a session of its own on a
 # database read back from disk.
 #
-# CHECK_BASE=1 checks the base database ($::env(DATABASE)) and keeps its
-# report as the reference (check_base.rpt): a routed database read back
-# gives this checker hundreds of markers that sign-off leaves out.
+# The session takes its settings in the variables that the flow's OpenROAD
+# environment passes on (flow/openroad_env.py): MODE=base checks the base
+# database ($::env(DATABASE)) and keeps its report as the reference
+# (check_base.rpt), since a routed database read back gives this checker
+# hundreds of markers that sign-off leaves out. Any other MODE names the
+# check (the session and the pass), and ECO_ROUTE=0 marks the last one.
 #
 # Otherwise the stage's database is checked, and markers that the base does
 # not have are counted into check.new. While the router routes the changed
@@ -13,7 +16,7 @@
 # between rerouted and held nets that only sign-off saw. The nets that the
 # new markers name, changed or held, lose their wires and are routed again
 # as the other sessions route (revision2_route), and the database is saved.
-# With CHECK_LAST=1 a new marker fails the session instead.
+# At the last check a new marker fails the session instead.
 source flow/closing.tcl
 source flow/checks.tcl
 source flow/yotei_dmap/scan.tcl
@@ -35,17 +38,19 @@ proc log_line {line} {
   close $handle
 }
 
-if {[info exists ::env(CHECK_BASE)] && $::env(CHECK_BASE)} {
+if {$::env(MODE) eq "base"} {
   read_db $::env(DATABASE)
   set start [clock seconds]
   drt::check_drc -output_file $base_file
-  log_line "revision2 check: the base database gives [llength [check_markers $base_file]] markers\
+  # The first session of the stage starts its report afresh, so this line
+  # goes to the stage's log; each later check gives the base's count
+  puts "revision2 check: the base database gives [llength [check_markers $base_file]] markers\
     in [expr {[clock seconds] - $start}] s, kept as the reference"
   exit
 }
 
-set tag $::env(CHECK_TAG)
-set last [expr {[info exists ::env(CHECK_LAST)] && $::env(CHECK_LAST)}]
+set tag $::env(MODE)
+set last [expr {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)}]
 read_db $build_dir/eco/$design.odb
 set block [ord::get_db_block]
 set check_file $out_dir/check_$tag.rpt
@@ -56,7 +61,8 @@ set handle [open $out_dir/check.new w]
 puts $handle [llength $found]
 close $handle
 log_line "revision2 check $tag: [llength [check_markers $check_file]] markers in\
-  [expr {[clock seconds] - $start}] s, [llength $found] of them new since the base, naming [llength $nets] nets: $nets"
+  [expr {[clock seconds] - $start}] s, against [llength [check_markers $base_file]] of the base;\
+  [llength $found] of them new since the base, naming [llength $nets] nets: $nets"
 foreach marker $found {
   log_line "revision2 check $tag: new marker $marker"
 }

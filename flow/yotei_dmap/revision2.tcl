@@ -55,13 +55,17 @@ proc eco_gate {master name inputs near} {
 }
 
 # A gate in front of an input pin, its other input from the patch
+# The gate takes the pin's place on its old net, so that net's wire keeps
+# its reach; the gate's pin is listed in eco_moved_sinks.
 proc eco_gate_pin {inst_name pin master old_pin other_pins name} {
+  global eco_prefix eco_moved_sinks
   set inst [eco_inst $inst_name]
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   $iterm disconnect
   set output [eco_gate $master $name [concat [list $old_pin $old] $other_pins] $inst]
   $iterm connect $output
+  dict set eco_moved_sinks $eco_prefix$name/$old_pin 1
   return $output
 }
 
@@ -141,10 +145,11 @@ proc eco_sync_output {prefix} {
 }
 
 proc revision2_patch {tap_capture_flop} {
-  global scan_flop eco_new_cells eco_new_flops
+  global scan_flop eco_new_cells eco_new_flops eco_moved_sinks
   set block [ord::get_db_block]
   set eco_new_cells {}
   set eco_new_flops {}
+  set eco_moved_sinks {}
   set loop [eco_inst u_clock_recovery.u_phase_gate.u_icg]
   set flop_master [[ord::get_db] findMaster $scan_flop]
 
@@ -263,10 +268,13 @@ proc revision2_patch {tap_capture_flop} {
 # of slew at eco2_no_frame_start/A (Liberty's limit 0.32 ns), where the OR
 # gate beside the loop read in_valid_reg's QN from the far side of the block
 # on that register's own small driver. On a base net only new pins move to
-# the buffer, so the base's own pins keep their timing. Clock nets and ports
-# are left as they are. Returns the new buffers.
+# the buffer, so the base's own pins keep their timing. A gate that took an
+# endpoint's place on its old net (eco_gate_pin) reads it where the endpoint
+# did, so that pin keeps its net's wire and gets no buffer, whose delay would
+# only lengthen the endpoint's path. Clock nets and ports are left as they
+# are. Returns the new buffers.
 proc eco_buffer_far_loads {new_insts max_distance_um buffer_master} {
-  global eco_prefix eco_new_cells
+  global eco_prefix eco_new_cells eco_moved_sinks
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -298,6 +306,7 @@ proc eco_buffer_far_loads {new_insts max_distance_um buffer_master} {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
       if {![dict exists $new_names [$load getName]]} continue
+      if {[dict exists $eco_moved_sinks [$load getName]/[[$iterm getMTerm] getName]]} continue
       lassign [$load getLocation] lx ly
       if {abs($lx - $dx) + abs($ly - $dy) > $max_distance_um * $dbu} {
         lappend far $iterm
