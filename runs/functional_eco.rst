@@ -352,3 +352,53 @@ build. Two fixes are next: buffer or size the patch's high-fanout nets
 before placement of the new cells, and after the last route check every
 rerouted net against the held wires with the router's own DRC on the
 restored database, releasing the nets it names for another pass.
+
+After the clean run: slew and the router's checker
+--------------------------------------------------
+
+Two changes to the stage answer the three failed groups (7fb34f3 and
+0733fa0). Neither has yet reached a sign-off run; the figures below come
+from development sessions on this machine, named with each.
+
+Far-load buffers (``eco_buffer_far_loads``). A new cell's input that lies
+more than 25 um from its signal's driver now reads the signal through a
+``BUFx4_ASAP7_75t_L`` placed next to that driver, which takes only the new
+pins, so the base's own pins keep their load and timing. A gate that took
+an endpoint's place on its old net (``eco_gate_pin``) is left out, since it
+reads the net where the endpoint did and a buffer would only lengthen that
+endpoint's path. In a development edit session on the route stage's
+database of this session's build (standing in for the ``vt_swap`` one, with
+the first version of the rule, which did not yet leave those gates out),
+21 buffers were placed, among them one next to ``in_valid_reg`` for
+``eco2_no_frame_start/A``, the clean run's worst slew; the edit then had
+71 cells, 124 changed nets and 186 crossing nets, and routed with 0
+violations. The final timing sessions of the stage now write Liberty's
+slew, capacitance and fanout violators of every mode to
+``electrical.rpt`` and their counts to ``eco.rpt``. Whether the buffers
+clear sign-off's ``electrical`` is not yet measured.
+
+The router's checker (``flow/revision2_check.tcl``). Sign-off's ``routing``
+runs the router's checker afresh on the whole block, and the clean run's
+faults lay between a rerouted net and a held one. The stage now checks the
+base database first and keeps its markers as the reference (a database read
+back gives hundreds that sign-off leaves out; the section on DRT-1231), and
+after each session that routes it checks the stage's database in a session
+of its own: the nets named by markers that the base does not have lose
+their wires and are routed again, up to three times, and a marker left at
+the fourth check fails the stage. Facts found on the way:
+
+* The checker takes about 30 GB on the whole block: two development
+  checks beside a running base build were stopped by the kernel's
+  out-of-memory killer (20.0 and 30.3 GB resident). One check of the route
+  stage's database at 4 threads took 416 s and gave 664 markers, as in the
+  section on DRT-1231. The stage therefore runs its checks one at a time,
+  and a second build beside it does not fit in 48 GB.
+* On a quarter of the block around the loop (a development harness that
+  limits the check to a box, not part of the flow), the base gave 161
+  markers and the edited database 222, of which 62 were new, naming 97
+  nets. They are the rules of the clean run's ``routing`` group (corner
+  spacing, end-of-line keep-out and spacing, metal spacing), and they
+  include ``clknet_0_tck`` against ``clknet_3_3__leaf_tck`` on M4, the
+  marker that sign-off reported. So the checker sees what sign-off saw.
+* Routing those 97 nets again with every other net held began at 434
+  violations at 30% of the first iteration.

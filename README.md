@@ -29,7 +29,10 @@ hold and writes revision 2's final database and views. Its record is
 clean build of 391ad28 (see "What is closed and what is open"), so release
 v1.2 (targets table below, from its release run of 6b9aa5a) is the
 signed-off design and no revision 2 release is tagged. The layout of
-revision 2 from that build is `runs/route_revision2.png`.
+revision 2 from that build is `runs/route_revision2.png`. The ECO stage
+has since gained far-load buffers and check sessions with the router's own
+checker against those failures (7fb34f3, 0733fa0); they have run only in
+development sessions, not in a build to sign-off.
 
 ## What changed since v1.2 (revision 2)
 
@@ -176,6 +179,18 @@ Open:
   `rtl`, `lvs`, `slack` (+8.1 ps setup at SS), `goals` (hold +7.7 ps) and
   `faults` among them. `--release` and a clean `make signoff` with both
   revisions were not run. Release v1.2 stays the signed-off design.
+- The fixes for those three groups are in the ECO stage but unmeasured at
+  sign-off (`runs/functional_eco.rst`, section After the clean run). A
+  buffer next to the driver now takes new pins more than 25 um away (21
+  buffers in a development edit with the rule's first version). After each
+  session that routes, the router's checker runs on the whole block
+  against its reading of the base, and the nets of new markers are routed
+  again. In a development check of a quarter of the block the edit left 62
+  new markers on 97 nets, of the kinds sign-off reported, and rerouting
+  them against the held nets started at 434 violations: whether these
+  passes converge, and within the goal of 446 rerouted nets, is open. The
+  checker takes about 30 GB on the whole block, so the stage runs its
+  checks one at a time and no second build fits beside it.
 - The half of DRT-1231's cause that blames the stale pin access is
   inferred, not shown: a whole-block incremental route with the stored pin
   access cleared was not run, because the ECO no longer needs one.
