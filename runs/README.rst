@@ -264,6 +264,19 @@ record of each run is the file named in the first column.
        rerouted and held nets; ``electrical``: slew 0.470 ns
      - 43,797
      - 6,292
+   * - :doc:`functional_eco` after the clean run
+     - Development sessions of 7fb34f3 on the route stage's database of a
+       new base build (standing in for ``vt_swap``): the edit session, then
+       the check sessions limited by a harness to a quarter of the block
+     - Edit and one check with its reroute
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - edit: router 0; checker: 62 markers new since the base on 97 nets;
+       their reroute: 916 router violations after the first iteration
+     - 43,595
+     - 6,278
 
 Records that are not flow runs of the whole block:
 

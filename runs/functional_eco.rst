@@ -400,5 +400,17 @@ the fourth check fails the stage. Facts found on the way:
   spacing, end-of-line keep-out and spacing, metal spacing), and they
   include ``clknet_0_tck`` against ``clknet_3_3__leaf_tck`` on M4, the
   marker that sign-off reported. So the checker sees what sign-off saw.
-* Routing those 97 nets again with every other net held began at 434
-  violations at 30% of the first iteration.
+* Routing those 97 nets again with every other net held ended the
+  router's first iteration at 916 violations and stood at 951 at 20% of
+  the second (about 45 minutes at 8 threads beside a base build), when the
+  session was stopped to free memory for the stage itself. The edit's own
+  route, of more nets, had ended at 0. So the released nets meet the held
+  ones in ways the router does see once both sit in the same place, and
+  these passes are slow to converge, if they do; no pass was seen to end.
+
+What stays open: a whole-block run of the stage with these sessions, its
+electrical figures, and whether the check passes end within the
+``nets_rerouted`` goal (446). Other ways that were not tried: holding only
+the nets far from the changed ones, so that the router judges the
+neighbours as its own nets; or routing the changed nets in a scratch copy
+in which the held wires are fixed regular wires.

@@ -187,8 +187,9 @@ Open:
   against its reading of the base, and the nets of new markers are routed
   again. In a development check of a quarter of the block the edit left 62
   new markers on 97 nets, of the kinds sign-off reported, and rerouting
-  them against the held nets started at 434 violations: whether these
-  passes converge, and within the goal of 446 rerouted nets, is open. The
+  them against the held nets ended its first iteration at 916 violations:
+  whether these passes converge, and within the goal of 446 rerouted nets,
+  is open. The
   checker takes about 30 GB on the whole block, so the stage runs its
   checks one at a time and no second build fits beside it.
 - The half of DRT-1231's cause that blames the stale pin access is
