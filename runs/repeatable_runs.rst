@@ -377,12 +377,29 @@ C against D (the trial of :doc:`hold_margin`, the ECO's hold target at 10
 ps): ``compare_builds: 92 of 92 result files identical``. Their stages up
 to routing were also byte-identical to A's and B's.
 
+A later rebuild on a new machine
+--------------------------------
+
+A machine of the same kind, booted for a later session (at 17:57 on
+2026-12-22) with an empty ``/var/cache`` and the same tool versions
+(OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8), built the base from a clean
+checkout of 7fb34f3 (``make final``, then ``make handoff`` at 0733fa0,
+neither of which changes a base stage's inputs), at 8 threads. Its result
+files were hashed against the release table above: 85 of its 86 files
+are identical, the final GDS, database and netlist and the hand-off LEF,
+Liberty and SDC views among them. The one that differs is the hand-off
+``MANIFEST``, which names the checkout's commit. A second build (B) on that
+machine was started beside it and stopped during routing, to free cores
+and memory, so this is one build against the recorded hashes, not a pair.
+
 What this does not show
 -----------------------
 
 Both pairs ran on one machine, with one OpenROAD, Yosys and KLayout, at
-one thread count. A build at another count gives another layout, and one
-on another machine or with other tool versions was not tried. Detailed
+one thread count; the later single rebuild ran on a newly booted machine
+of the same kind with the same tool versions. A build at another count
+gives another layout, and one with other tool versions or on another kind
+of machine was not tried. Detailed
 routing repeated at 8 threads in both pairs; it is not shown for other
 counts. The sign-off run itself (``signoff run``) is not part of the
 comparison.

@@ -195,9 +195,12 @@ Open:
 - The half of DRT-1231's cause that blames the stale pin access is
   inferred, not shown: a whole-block incremental route with the stored pin
   access cleared was not run, because the ECO no longer needs one.
-- Repeatable builds are shown on this machine, with its one OpenROAD,
-  Yosys and KLayout, at 8 threads: a build at another thread count builds
-  another layout, and one on another machine was not tried
+- Repeatable builds are shown with one OpenROAD, Yosys and KLayout, at 8
+  threads: pairs of clean builds on one machine, and one clean rebuild of
+  the base on a newly booted machine of the same kind, whose result files
+  equal the release's in 85 of 86 (all but the hand-off manifest, which
+  names the checkout's commit). A build at another thread count builds
+  another layout, and one with other tool versions was not tried
   (`runs/repeatable_runs.rst`).
 - Two mutants survive in the base draw, with no test: a BIST RAM enable
   stuck at 1 in idle cycles (`rtl/ydm_sram_256x34.sv:25`), which only adds
