@@ -408,6 +408,21 @@ the fourth check fails the stage. Facts found on the way:
   ones in ways the router does see once both sit in the same place, and
   these passes are slow to converge, if they do; no pass was seen to end.
 
+* The stage itself, run on the ``vt_swap`` database of that rebuild
+  (``make revision2-eco THREADS=8``, 0733fa0), placed 17 far-load buffers
+  (67 cells with 5 registers, 120 changed nets, 177 crossing nets) and
+  routed the edit to 0 router violations. Its first check of the whole
+  block (301 s) gave 803 markers against the base's 733, of which 73 are
+  new, naming 112 nets: 61 corner spacing, 9 end-of-line keep-out, 2
+  end-of-line spacing and 1 metal spacing (``clknet_0_tck`` against
+  ``clknet_3_3__leaf_tck``), 24 on M2, 39 on M3 and 10 on M4, close to the
+  clean run's sign-off ``routing`` figures (corner spacing 20 on M2 and 37
+  on M3). Most are corner-to-corner spacing with a box a few nanometres
+  wide between a rerouted net and a held one: the rule that the router
+  does not judge against held wires is chiefly corner spacing. The stage
+  was in its first reroute of those 112 nets at the end of the session, and
+  its later results were lost with it.
+
 What stays open: a whole-block run of the stage with these sessions, its
 electrical figures, and whether the check passes end within the
 ``nets_rerouted`` goal (446). Other ways that were not tried: holding only

@@ -189,7 +189,9 @@ Open:
   new markers on 97 nets, of the kinds sign-off reported, and rerouting
   them against the held nets ended its first iteration at 916 violations:
   whether these passes converge, and within the goal of 446 rerouted nets,
-  is open. The
+  is open. On the whole block, the stage's own first check after the edit
+  found 73 new markers on 112 nets, 61 of them corner spacing, close to
+  the clean run's sign-off figures. The
   checker takes about 30 GB on the whole block, so the stage runs its
   checks one at a time and no second build fits beside it.
 - The half of DRT-1231's cause that blames the stale pin access is
