@@ -200,14 +200,15 @@ revision2-source:
 revision2-synth: revision2-source
 	$(MAKE) synth BUILD_DIR=$(REV2_BUILD) DESIGN_JSON=$(REV2_JSON)
 
-# The logic patch with its placement, clock, scan and routing, then rounds of
-# extraction and hold repair (shift, then tap with the test straps free)
-# until a round adds nothing, at most three; then every mode is timed on the
-# last extraction. After each session that routes, the router's checker runs
-# on the whole block in a session of its own, against its reading of the
-# base database (checked first), and the nets of new markers
-# are routed again, up to three times; a marker left at the fourth check
-# fails the stage.
+# The logic patch with its placement, clock and scan, and the whole block
+# routed again from its global routes, then rounds of extraction and hold
+# repair (shift, then tap with the test straps free) until a round adds
+# nothing, at most three, each routing only the nets it changed; then every
+# mode is timed on the last extraction. After each session that routes, the
+# router's checker runs on the whole block in a session of its own, against
+# its reading of the base database (checked first); on markers new since the
+# base the whole block is routed again, up to three times, and a marker left
+# at the fourth check fails the stage.
 REV2_ECO_INPUTS := $(VT_ODB) $(BUILD_DIR)/vt_swap/$(DESIGN).scan_chains $(BUILD_DIR)/synth/yosys.log \
   flow/revision2.tcl flow/revision2_hold.tcl flow/revision2_check.tcl flow/yotei_dmap/revision2.tcl \
   flow/extract.tcl flow/yotei_dmap/eco.tcl $(CLOSING_INPUTS)

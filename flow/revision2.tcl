@@ -1,7 +1,8 @@
 # Revision 2 ECO, first session: the logic patch on the base's last routed
 # database before fill ($::env(DATABASE)), the new registers on the clock
 # tree and in the scan chains, legal places for the new cells with every
-# base cell fixed, and routing of the nets that changed.
+# base cell fixed, and detailed routing of the whole block from its global
+# routes.
 source flow/closing.tcl
 source flow/checks.tcl
 source flow/yotei_dmap/scan.tcl
@@ -179,7 +180,9 @@ if {$moved} {
   error "revision2: $moved base cells moved or went missing in legalization"
 }
 
-# Nets with a new cell on them or with other pins than before lose their wires
+# Nets with a new cell on them or with other pins than before lose their
+# wires first; they are counted for the report, and the block route below
+# takes the others' too
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -201,9 +204,10 @@ puts $handle $line
 puts $handle "revision2: nets routed again: [lsort [dict keys $touched]]"
 close $handle
 
-release_crossing_nets [concat $eco_new_cells $eco_new_flops] $report
+# The edit's global routes join the block's, and the whole block is routed
+# again from them (revision2_route_block says why)
 global_route -end_incremental -congestion_report_file $out_dir/congestion_edit.rpt
-revision2_route $out_dir/drc_edit.rpt $report
+revision2_route_block $out_dir/drc_edit.rpt $report
 
 check_macros
 check_supplies

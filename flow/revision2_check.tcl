@@ -13,9 +13,9 @@
 # not have are counted into check.new. While the router routes the changed
 # nets, every other routed net is fixed metal to it, and in the first clean
 # run of revision 2 it left corner, end-of-line and metal spacing faults
-# between rerouted and held nets that only sign-off saw. The nets that the
-# new markers name, changed or held, lose their wires and are routed again
-# as the other sessions route (revision2_route), and the database is saved.
+# between rerouted and held nets that only sign-off saw. On new markers the
+# whole block is routed again from its global routes (revision2_route_block),
+# and the database is saved.
 # At the last check a new marker fails the session instead.
 source flow/closing.tcl
 source flow/checks.tcl
@@ -76,15 +76,11 @@ if {![llength $nets]} {
   error "revision2: the new markers name no net that can be routed again"
 }
 
-# The named nets lose their wires and keep their global routes
-foreach name $nets {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# The whole block is routed again from its global routes
+# (revision2_route_block), since the router repairs these faults only where
+# it routes both nets
 set_routing_layers -signal $route_bottom_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-revision2_route $out_dir/drc_check_$tag.rpt $report
+revision2_route_block $out_dir/drc_check_$tag.rpt $report
 check_macros
 check_supplies
 save_stage eco

@@ -661,3 +661,54 @@ proc revision2_route {drc_file report} {
   }
   error "revision2: $violations routing violations left after pass [expr {min($pass, 3)}]"
 }
+
+# Detailed routing of the whole block from its global routes: every signal
+# and clock wire goes and the router routes the block again, as the base's
+# own ECO stage does (flow/eco.tcl). A route of only the changed nets, with
+# the others held as fixed metal, ended at 0 router violations but left
+# corner and end-of-line spacing faults against held wires that sign-off's
+# routing and drc found, and the two ways tried to repair those on the
+# read-back database (the marker nets routed again against the held ones,
+# or left free with their wires) did not end: 916 violations after the first
+# iteration, or a stop on DRT-1231 at an untouched scan enable
+# (runs/functional_eco.rst). Any stop of the router, a violation left, or a
+# net left without wires fails the stage.
+proc revision2_route_block {drc_file report} {
+  global detail_route_iterations
+  set block [ord::get_db_block]
+  clear_stored_pin_access
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  set handle [open $report a]
+  puts $handle "revision2: wires of $cleared more nets cleared, the block is routed again from its global routes"
+  close $handle
+  set start [clock seconds]
+  if {[catch {detailed_route -output_drc $drc_file -droute_end_iter $detail_route_iterations \
+                -drc_report_iter_step 5 -verbose 1} message]} {
+    set handle [open $report a]
+    puts $handle "revision2: detailed routing of the block stopped: $message"
+    close $handle
+    error "revision2: detailed routing of the block stopped: $message"
+  }
+  set violations [detailed_route_num_drvs]
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unrouted [$net getName]
+    }
+  }
+  set handle [open $report a]
+  puts $handle "revision2: block routed in [expr {[clock seconds] - $start}] s, $violations violations,\
+    [llength $unrouted] nets without wires"
+  close $handle
+  if {$violations} {
+    error "revision2: $violations routing violations left after routing the block"
+  }
+  if {[llength $unrouted]} {
+    error "revision2: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
+  }
+}
