@@ -299,9 +299,13 @@ scripts were written.
        its fallback would pass the unchanged database, revision 1 logic, on
        as revision 2.
      - High
-     - The cause is found on a one-buffer edit first. The revision 2 stage
-       fails on any stop of the router or a violation left, and routes only
-       the nets that it changed.
+     - The cause is looked for on a one-buffer edit first. The revision 2
+       stage fails on any stop of the router or a violation left. A route
+       of only the changed nets, the others held, left spacing faults that
+       sign-off found, and two repairs on the read-back database did not
+       end, so the stage routes the whole block again from its global
+       routes, and the ``nets_rerouted`` goal is set from that with its
+       reason.
      - One-buffer trial and the stage's route log (``runs/functional_eco.rst``);
        the ``frozen`` figures ``nets_rerouted`` and ``cells_added`` of the
        revision 2 sign-off.

@@ -429,3 +429,47 @@ electrical figures, and whether the check passes end within the
 the nets far from the changed ones, so that the router judges the
 neighbours as its own nets; or routing the changed nets in a scratch copy
 in which the held wires are fixed regular wires.
+
+Routing the whole block
+-----------------------
+
+Two more ways of repairing the checker's markers on the read-back database
+were tried on the stage's edited database of the run above (0733fa0, the
+73 new markers on 112 nets), each in a development session at 8 threads
+with nothing beside it:
+
+* The 112 nets were left out of the hold with their wires and global
+  routes, so that the router would judge both sides of each marker as its
+  own nets, every other net held as before. The router's first iteration
+  took 22 minutes, stood at 260 violations at 30%, 365 at 60% and 502 at
+  80%, and stopped on ``DRT-1231 Pin u_decoder.payload_lower[327]_reg/SE
+  does not have access point``. That flop lies at (23.7, 30.2) um, far
+  from the patch, and its scan enable net ``net3269`` (17 pins) is not one
+  of the 112.
+* No net held at all, the stored pin access cleared, every wire kept: the
+  router's first iteration gave the same counts at the same steps and
+  stopped on the same pin. It used 18 GB, against about 30 GB with the
+  nets held.
+
+So the stop is not caused by holding nets as special wires: a router
+started in a later session on this database, whatever it holds, stops on
+that untouched scan enable, as the revision 1 ECO stage's incremental
+routes stopped on an untouched scan input (section on DRT-1231). The
+edit's own route, in the session that made the global routes of the
+changed nets, did not stop. Why that pin has no access point in the later
+session was not found.
+
+With these and the two attempts before (the held route that sign-off
+failed, and the marker nets routed again against the held ones, which had
+not ended its second iteration at 951 violations), a route of only the
+changed nets has not given a database that passes the router's check.
+Since 68b7123 the edit session routes the whole block again from its
+global routes, as the base's ECO stage does, whose result passed sign-off's
+``routing`` and ``drc`` in release v1.2; a check pass that finds new
+markers does the same. Every net then counts as rerouted, and the
+``nets_rerouted`` goal of the revision 2 sign-off is set to 45,000 (the
+block's 44,607 nets and those of the patch and its hold buffers), with its
+reason, as the review's finding E2 allows; ``cells_added`` is budgeted at
+300 for the hold buffers that a whole-block route needs (the base's own
+ECO stage added 154). The hold rounds after it still route only the nets
+that they change, and the checker judges each of them.
