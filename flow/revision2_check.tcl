@@ -1,22 +1,25 @@
 # Revision 2 ECO, check sessions: the router's own checker on the whole
-# block, as sign-off's routing check runs it, in a session of its own on a
-# database read back from disk.
+# block, in a session of its own on a database read back from disk.
 #
 # The session takes its settings in the variables that the flow's OpenROAD
-# environment passes on (flow/openroad_env.py): MODE=base checks the base
-# database ($::env(DATABASE)) and keeps its report as the reference
-# (check_base.rpt), since a routed database read back gives this checker
-# hundreds of markers that sign-off leaves out. Any other MODE names the
-# check (the session and the pass), and ECO_ROUTE=0 marks the last one.
+# environment passes on (flow/openroad_env.py). MODE=base checks the
+# database named by $::env(DATABASE) and keeps its report as the reference
+# (check_reference.rpt): the stage takes it right after each whole-block route,
+# whose wires sign-off's routing and drc judge, as they judged the base's own
+# ECO route. A routed database read back gives this checker hundreds of
+# markers that sign-off leaves out (false markers at the checker's tile
+# edges), and they move with every whole-block route, so only markers new
+# since the reference count. Any other MODE names the check.
 #
-# Otherwise the stage's database is checked, and markers that the base does
-# not have are counted into check.new. While the router routes the changed
-# nets, every other routed net is fixed metal to it, and in the first clean
-# run of revision 2 it left corner, end-of-line and metal spacing faults
-# between rerouted and held nets that only sign-off saw. On new markers the
-# whole block is routed again from its global routes (revision2_route_block),
-# and the database is saved.
-# At the last check a new marker fails the session instead.
+# Otherwise the stage's database is checked after a session that routed
+# only the nets it changed, with every other routed net held as fixed metal:
+# in the first clean run of revision 2 such routes left corner, end-of-line
+# and metal spacing faults between rerouted and held nets that only sign-off
+# saw. Markers new since the reference are counted into check.new, and on
+# any the whole block is routed again from its global routes
+# (revision2_route_block), which a route against held wires cannot repair,
+# and the database is saved; the stage then takes a new reference.
+# ECO_ROUTE=0 fails the session on a new marker instead.
 source flow/closing.tcl
 source flow/checks.tcl
 source flow/yotei_dmap/scan.tcl
@@ -26,7 +29,7 @@ source flow/yotei_dmap/revision2.tcl
 set out_dir $build_dir/eco
 file mkdir $out_dir
 set report $out_dir/eco.rpt
-set base_file $out_dir/check_base.rpt
+set base_file $out_dir/check_reference.rpt
 set corner_libs $routed_corner_libs
 read_corner_views
 
@@ -42,10 +45,8 @@ if {$::env(MODE) eq "base"} {
   read_db $::env(DATABASE)
   set start [clock seconds]
   drt::check_drc -output_file $base_file
-  # The first session of the stage starts its report afresh, so this line
-  # goes to the stage's log; each later check gives the base's count
-  puts "revision2 check: the base database gives [llength [check_markers $base_file]] markers\
-    in [expr {[clock seconds] - $start}] s, kept as the reference"
+  log_line "revision2 check: [file tail [file dirname [file dirname $::env(DATABASE)]]]/[file tail [file dirname $::env(DATABASE)]]\
+    gives [llength [check_markers $base_file]] markers in [expr {[clock seconds] - $start}] s, kept as the reference"
   exit
 }
 
@@ -61,8 +62,8 @@ set handle [open $out_dir/check.new w]
 puts $handle [llength $found]
 close $handle
 log_line "revision2 check $tag: [llength [check_markers $check_file]] markers in\
-  [expr {[clock seconds] - $start}] s, against [llength [check_markers $base_file]] of the base;\
-  [llength $found] of them new since the base, naming [llength $nets] nets: $nets"
+  [expr {[clock seconds] - $start}] s, against [llength [check_markers $base_file]] of the reference;\
+  [llength $found] of them new since the reference, naming [llength $nets] nets: $nets"
 foreach marker $found {
   log_line "revision2 check $tag: new marker $marker"
 }
