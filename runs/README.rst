@@ -277,6 +277,19 @@ record of each run is the file named in the first column.
        their reroute: 916 router violations after the first iteration
      - 43,595
      - 6,278
+   * - :doc:`functional_eco` with the whole-block route
+     - ``make revision2-eco THREADS=8`` at 68b7123 on the rebuilt base, then
+       its later sessions by hand at the next commit (reference check,
+       extraction, hold round 1, check)
+     - Hold round 1 and its check
+     - +29.7 at SS in ``tap`` before round 1
+     - not timed
+     - -5.3 in ``shift`` before round 1 (19 buffers added)
+     - not judged
+     - edit: router 0 (whole block, 6,306 s); round 1: router 0, checker 18
+       markers new since the reference on 27 nets
+     - not counted
+     - not counted
 
 Records that are not flow runs of the whole block:
 

@@ -473,3 +473,55 @@ reason, as the review's finding E2 allows; ``cells_added`` is budgeted at
 300 for the hold buffers that a whole-block route needs (the base's own
 ECO stage added 154). The hold rounds after it still route only the nets
 that they change, and the checker judges each of them.
+
+The stage with the whole-block route
+------------------------------------
+
+``make revision2-eco THREADS=8`` at 68b7123, on the base database of the
+build above (base stages reused; their inputs are unchanged since 0733fa0):
+the edit placed 17 far-load buffers (67 cells, 5 of them registers; 120
+changed nets), cleared the wires of the other 44,522 routed nets and routed
+the block from its global routes in 6,306 s, to 0 router violations and no
+net without wires (the base's own ECO route took 1 h 47 min on this
+machine). The router's first iteration ended at 14,093 violations, the
+second at 1,847 and the third at 1,355.
+
+The check that followed read 701 markers against the base's 733, and 402 of
+them were new by place. That comparison does not hold after a whole-block
+route: the false markers of a read-back database move with the wires.
+Sign-off's description of its routing check says that a bare
+``drt::check_drc`` reports false markers at its tiles' edges and that it
+leaves them out. Read once by a short script over the two reports (not
+part of the flow): 636 of the base's 733 markers and 340 of the 402 have an
+edge within 0.03 um of a multiple of 3.9905 um in x or y, the pitch that
+fits the base's markers best; at a pitch of 3.7 um, as a control, 4 and 16
+do. The check session had begun a second whole-block route on those
+markers when the stage was stopped. Since the next commit the stage reads
+the database right after each whole-block route as its reference, and
+judges against it only the routes that hold other nets (the hold rounds).
+The remaining hold rounds, the timing and the sign-off of that database
+follow in a development continuation of the stage's later sessions, below.
+
+Hold after the whole-block route
+--------------------------------
+
+The stage's later sessions were then run by hand on that database, as the
+stage at the next commit runs them (reference check, extraction, hold in
+``shift`` and ``tap``, check), at 8 threads:
+
+* Reference: the whole-routed database read back gives 701 markers (262 s).
+* Round 1, before repair: ``shift`` had 18 endpoints under 8 ps (scan
+  inputs 10, worst -5.3 ps; across branches 4, worst +7.5; from ports 4,
+  worst +7.9); ``tap`` none (worst +8.0 ps at FF, ``frame_error[7]_reg/SI``;
+  setup at SS +29.7 ps). So the whole-block route moved hold at a scan
+  input by about 11 ps from the base's +6.0, more than the 2 to 4 ps that
+  the review's finding E3 records for a route.
+* Round 1 mended ``shift`` with 19 buffers; their 37 nets, routed against
+  the held ones, ended at 0 router violations, but the check found 18
+  markers new since the reference on 27 nets: 15 corner spacing, 3
+  end-of-line keep-out, between the rerouted nets and held ones, among them
+  patch nets (``eco2_far_buffer_1_out``, ``eco2_go_or_reset_out``). So a
+  hold round routed against held wires brings the same faults back, and
+  each whole-block route that repairs them moves hold again: as written,
+  the stage's rounds do not converge. The check had begun another
+  whole-block route when the continuation was stopped.

@@ -23,16 +23,16 @@ v1.2, which stays the base: `rtl/`, `tb/`, `model/`, `test/` and the flow
 are revision 1's and rebuild v1.2 byte for byte, and revision 2's source
 changes are `eco/revision2.patch`, which make applies to a copy under
 `build/revision2/src`. The ECO (`make revision2-eco`) patches the base's
-last routed database before fill, routes only the nets it changed, mends
-hold and writes revision 2's final database and views. Its record is
-`runs/functional_eco.rst`. Its sign-off fails in three groups on the
-clean build of 391ad28 (see "What is closed and what is open"), so release
-v1.2 (targets table below, from its release run of 6b9aa5a) is the
-signed-off design and no revision 2 release is tagged. The layout of
-revision 2 from that build is `runs/route_revision2.png`. The ECO stage
-has since gained far-load buffers and check sessions with the router's own
-checker against those failures (7fb34f3, 0733fa0); they have run only in
-development sessions, not in a build to sign-off.
+last routed database before fill, routes the whole block again from its
+global routes, mends hold and writes revision 2's final database and
+views. Its record is `runs/functional_eco.rst`. Revision 2 is not signed
+off: its last sign-off (clean build of 391ad28) failed in three groups, and
+the stage as changed since (far-load buffers, whole-block route, checks
+with the router's checker) has not yet reached a sign-off run (see "What is
+closed and what is open"). Release v1.2 (targets table below, from its
+release run of 6b9aa5a) is the signed-off design and no revision 2 release
+is tagged. The layout of revision 2 from the build of 391ad28 is
+`runs/route_revision2.png`.
 
 ## What changed since v1.2 (revision 2)
 
@@ -43,17 +43,20 @@ development sessions, not in a build to sign-off.
   Revision 1 held only for BIST, so a loss of lock drove the word about
   6.2e7 off centre. `ID` reads 0x7D3A0002 and IDCODE 0x27D3A001.
 - The ECO stage is a script on the base's routed database that finds its
-  objects by name: 50 cells (5 scan registers on an ungated `clk` leaf, one
-  in each of chains 9 to 13), every base cell fixed. Sign-off's `equiv`
+  objects by name: 67 cells (5 scan registers on an ungated `clk` leaf, one
+  in each of chains 9 to 13, 45 gates and 17 buffers that take new pins
+  far from their drivers), every base cell fixed. Sign-off's `equiv`
   and `rtl` prove it against the resynthesized copy and its RTL.
-- DRT-1231 is explained. A routed database read back into a new session
-  holds hundreds of violations by the router's own checker (664 on the
-  route stage's own database, whose router ended at 0), so an incremental
-  route repairs and reroutes untouched nets all over the block, with pin
-  access that the database stores inconsistently. The ECO now holds every
-  untouched routed net as fixed metal and clears the stored pin access, so
-  the router routes only the changed nets, and the stage fails if any held
-  net's wires change, any net is left unrouted or the router stops.
+- Routing. A routed database read back into a new session holds hundreds
+  of markers by the router's own checker (664 on the route stage's own
+  database, whose router ended at 0), false ones at the checker's tile
+  edges. A route of only the changed nets with every other net held as
+  fixed metal routes clean to the router but leaves spacing faults against
+  the held wires that sign-off finds, and the repairs tried on the
+  read-back database stopped on DRT-1231 at an untouched scan enable. The
+  stage therefore routes the whole block again from its global routes, as
+  the base's own ECO stage does, and fails on any stop of the router, a
+  violation left or a net without wires.
 - Revision 2 has its own sign-off configuration
   (`signoff/yotei_dmap_revision2.toml`) with the same locked limits,
   `[frozen]` on ports, pins, pin order, outline, placement and clock tree
@@ -179,24 +182,37 @@ Open:
   `rtl`, `lvs`, `slack` (+8.1 ps setup at SS), `goals` (hold +7.7 ps) and
   `faults` among them. `--release` and a clean `make signoff` with both
   revisions were not run. Release v1.2 stays the signed-off design.
-- The fixes for those three groups are in the ECO stage but unmeasured at
-  sign-off (`runs/functional_eco.rst`, section After the clean run). A
-  buffer next to the driver now takes new pins more than 25 um away (21
-  buffers in a development edit with the rule's first version). After each
-  session that routes, the router's checker runs on the whole block
-  against its reading of the base, and the nets of new markers are routed
-  again. In a development check of a quarter of the block the edit left 62
-  new markers on 97 nets, of the kinds sign-off reported, and rerouting
-  them against the held nets ended its first iteration at 916 violations:
-  whether these passes converge, and within the goal of 446 rerouted nets,
-  is open. On the whole block, the stage's own first check after the edit
-  found 73 new markers on 112 nets, 61 of them corner spacing, close to
-  the clean run's sign-off figures. The
-  checker takes about 30 GB on the whole block, so the stage runs its
-  checks one at a time and no second build fits beside it.
-- The half of DRT-1231's cause that blames the stale pin access is
-  inferred, not shown: a whole-block incremental route with the stored pin
-  access cleared was not run, because the ECO no longer needs one.
+- Routing of the ECO (`runs/functional_eco.rst`, sections from After the
+  clean run on). A route of only the changed nets against held wires ends
+  at 0 router violations but leaves corner and end-of-line spacing faults
+  that the router's checker and sign-off find (73 new markers on 112 nets
+  after the edit, at 0733fa0). Three repairs on the read-back database did
+  not end: the marker nets routed again against the held ones (916
+  violations after the first iteration, 951 when stopped), the same nets
+  left free with their wires, and no net held at all; the last two both
+  stopped on DRT-1231 at `u_decoder.payload_lower[327]_reg/SE`, an
+  untouched scan enable far from the patch, with the stored pin access
+  cleared. So that stop is not the stale pin access, and its cause is
+  still not found. Since 68b7123 the edit routes the whole block again
+  (6,306 s, 0 router violations), and the `nets_rerouted` goal is 45,000
+  with that reason (the review's finding E2); `cells_added` is budgeted at
+  300. Sign-off of that route is not yet run.
+- Hold after the whole-block route does not yet converge. It moved a scan
+  input's hold to -5.3 ps in `shift` (round 1 of a hand-run continuation of
+  the stage on that database); the 19 hold buffers, routed against held
+  wires, brought 18 new checker markers back, and the stage's repair of
+  those is another whole-block route, which moves hold again. Not yet run:
+  the rounds to their end, the final timing and electrical figures, the
+  final and hand-off stages, sign-off of revision 2, `--release`, a clean
+  `make signoff` with both revisions and a second build compared.
+- The router's checker on a read-back database reports false markers at its
+  tiles' edges, as sign-off's description of its routing check says; the
+  stage compares each check with the reading taken right after the last
+  whole-block route, so it does not judge that route's own wires, which
+  only sign-off's `routing` and `drc` judge. The checker takes about 30 GB
+  on the whole block with the nets held as special wires (18 GB without),
+  so the stage runs its sessions one at a time and no second build fits
+  beside it.
 - Repeatable builds are shown with one OpenROAD, Yosys and KLayout, at 8
   threads: pairs of clean builds on one machine, and one clean rebuild of
   the base on a newly booted machine of the same kind, whose result files
