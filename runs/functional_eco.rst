@@ -525,3 +525,23 @@ stage at the next commit runs them (reference check, extraction, hold in
   each whole-block route that repairs them moves hold again: as written,
   the stage's rounds do not converge. The check had begun another
   whole-block route when the continuation was stopped.
+
+One more repair was tried on the database after round 1 (18 new markers),
+in a development session at 8 threads: the stored pin access cleared, no
+net held, every wire kept, and the router run on the whole block. Its first
+iteration took 27 minutes and ended at 534 violations (240 at 30%, 339 at
+60%), the second ended at 534 too, and the third stopped on ``DRT-1231 Pin
+u_egress_buf.g_lane[3].bypass_stage[47]_reg/SI does not have access
+point``, another untouched scan input. So on this block a router started
+on a read-back database with its wires in place has stopped on DRT-1231 in
+every session tried, whatever was held; only a route from global routes
+alone (every wire cleared) and a route in the session that made the global
+routes of the changed nets have ended.
+
+What is open for the stage: a way to route the hold rounds' buffers that
+the checker passes. The ways left are to mend hold in the edit session,
+before the whole-block route, with a margin that the route's movement
+(about 11 ps here) does not use up, so that no round needs routing; or to
+route each round's nets in the session that makes their global routes and
+then let the router repair, in that same session, the faults against the
+nets it held.

@@ -201,7 +201,9 @@ Open:
   input's hold to -5.3 ps in `shift` (round 1 of a hand-run continuation of
   the stage on that database); the 19 hold buffers, routed against held
   wires, brought 18 new checker markers back, and the stage's repair of
-  those is another whole-block route, which moves hold again. Not yet run:
+  those is another whole-block route, which moves hold again. A router run
+  on that database with every wire kept stopped on DRT-1231 at another
+  untouched scan input in its third iteration. Not yet run:
   the rounds to their end, the final timing and electrical figures, the
   final and hand-off stages, sign-off of revision 2, `--release`, a clean
   `make signoff` with both revisions and a second build compared.
