@@ -302,7 +302,7 @@ scripts were written.
      - The cause is looked for on a one-buffer edit first. The revision 2
        stage fails on any stop of the router or a violation left. A route
        of only the changed nets, the others held, left spacing faults that
-       sign-off found, and two repairs on the read-back database did not
+       sign-off found, and the repairs tried on the read-back database did not
        end, so the stage routes the whole block again from its global
        routes, and the ``nets_rerouted`` goal is set from that with its
        reason.

@@ -43,7 +43,7 @@ max = 300
 
 # A route of only the changed nets (at most 1% of the block's 44,607 nets)
 # left corner and end-of-line spacing faults against the held wires at
-# sign-off, and the two repairs tried on the read-back database did not end
+# sign-off, and the repairs tried on the read-back database did not end
 # (the functional ECO record, section on routing the whole block). The stage
 # therefore routes the whole block again from its global routes, as the
 # base's ECO stage does, and every net of the block counts as rerouted:
