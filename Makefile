@@ -200,37 +200,31 @@ revision2-source:
 revision2-synth: revision2-source
 	$(MAKE) synth BUILD_DIR=$(REV2_BUILD) DESIGN_JSON=$(REV2_JSON)
 
-# The logic patch with its placement, clock and scan, and the whole block
-# routed again from its global routes, then rounds of extraction and hold
-# repair (shift, then tap with the test straps free) until a round adds
-# nothing, at most three, each routing only the nets it changed; then every
-# mode is timed on the last extraction. The router's checker reads the
-# database after each whole-block route as the reference, and after each
-# round that routed; on markers new since the reference the whole block is
-# routed again and read as the new reference (flow/revision2_check.tcl).
-REV2_ECO_INPUTS := $(VT_ODB) $(BUILD_DIR)/vt_swap/$(DESIGN).scan_chains $(BUILD_DIR)/synth/yosys.log \
-  flow/revision2.tcl flow/revision2_hold.tcl flow/revision2_check.tcl flow/yotei_dmap/revision2.tcl \
+# The logic patch with its placement, clock and scan (flow/revision2.tcl),
+# then hold mended in shift and in tap on the base's parasitics, and the
+# whole block routed again from its global routes in the tap session. Then
+# rounds of extraction and hold (the same two sessions), each of which mends
+# only where an endpoint lies under the hold goal and then routes the whole
+# block again, until a round adds nothing, at most three; then every mode is
+# timed on the last extraction (flow/revision2_hold.tcl).
+REV2_BASE_SPEF := $(BUILD_DIR)/vt_swap/eco.spef
+REV2_ECO_INPUTS := $(VT_ODB) $(REV2_BASE_SPEF) $(BUILD_DIR)/vt_swap/$(DESIGN).scan_chains $(BUILD_DIR)/synth/yosys.log \
+  flow/revision2.tcl flow/revision2_hold.tcl flow/spef_subset.py flow/yotei_dmap/revision2.tcl \
   flow/extract.tcl flow/yotei_dmap/eco.tcl $(CLOSING_INPUTS)
 
 revision2-eco: vt_swap revision2-synth
 	$(STAGE) $(REV2_BUILD)/eco --inputs $(REV2_ECO_INPUTS) \
 	  --outputs $(REV2_ECO_ODB) $(REV2_BUILD)/eco/$(DESIGN).scan_chains -- sh -c \
-	  'rm -f $(REV2_BUILD)/eco/*.rpt $(REV2_BUILD)/eco/*.added $(REV2_BUILD)/eco/check.new && \
-	   reference() { MODE=base DATABASE=$(REV2_ECO_ODB) $(REV2_OPENROAD) flow/revision2_check.tcl; } && \
-	   check() { \
-	     MODE=$$1 $(REV2_OPENROAD) flow/revision2_check.tcl || return 1; \
-	     [ "$$(cat $(REV2_BUILD)/eco/check.new)" = 0 ] || reference; } && \
+	  'rm -f $(REV2_BUILD)/eco/*.rpt $(REV2_BUILD)/eco/*.added && \
+	   hold() { MODE=$$1 ECO_SOURCE=$$2 ECO_ROUTE=$$3 ECO_SPEF=$$4 $(REV2_OPENROAD) flow/revision2_hold.tcl; } && \
 	   DATABASE=$(VT_ODB) $(REV2_OPENROAD) flow/revision2.tcl || exit 1; \
-	   reference || exit 1; \
+	   hold shift edit later $(REV2_BASE_SPEF) && hold tap edit block $(REV2_BASE_SPEF) || exit 1; \
 	   for round in 1 2 3 4; do \
 	     spef=$(REV2_BUILD)/eco/round$$round.spef; \
 	     EXTRACT_SOURCE=eco EXTRACT_SPEF=$$spef $(REV2_OPENROAD) flow/extract.tcl || exit 1; \
 	     [ $$round = 4 ] && break; \
-	     for mode in shift tap; do \
-	       MODE=$$mode ECO_SPEF=$$spef $(REV2_OPENROAD) flow/revision2_hold.tcl || exit 1; \
-	     done; \
+	     hold shift round later $$spef && hold tap round block $$spef || exit 1; \
 	     [ $$(( $$(cat $(REV2_BUILD)/eco/hold_shift.added) + $$(cat $(REV2_BUILD)/eco/hold_tap.added) )) = 0 ] && break; \
-	     check round$$round || exit 1; \
 	   done; \
 	   for mode in func shift capture mbist tap; do \
 	     MODE=$$mode ECO_ROUTE=0 ECO_SPEF=$$spef $(REV2_OPENROAD) flow/revision2_hold.tcl || exit 1; \

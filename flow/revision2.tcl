@@ -1,8 +1,10 @@
 # Revision 2 ECO, first session: the logic patch on the base's last routed
 # database before fill ($::env(DATABASE)), the new registers on the clock
 # tree and in the scan chains, legal places for the new cells with every
-# base cell fixed, and detailed routing of the whole block from its global
-# routes.
+# base cell fixed, and global routes for the nets that the edit changed,
+# which lose their wires. The hold sessions that follow (flow/revision2_hold.tcl)
+# mend hold on the base's parasitics before the last of them routes the
+# whole block.
 source flow/closing.tcl
 source flow/checks.tcl
 source flow/yotei_dmap/scan.tcl
@@ -181,8 +183,8 @@ if {$moved} {
 }
 
 # Nets with a new cell on them or with other pins than before lose their
-# wires first; they are counted for the report, and the block route below
-# takes the others' too
+# wires; they are counted for the report, and the block route after the
+# hold sessions takes the others' too
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -204,10 +206,8 @@ puts $handle $line
 puts $handle "revision2: nets routed again: [lsort [dict keys $touched]]"
 close $handle
 
-# The edit's global routes join the block's, and the whole block is routed
-# again from them (revision2_route_block says why)
+# The edit's global routes join the block's
 global_route -end_incremental -congestion_report_file $out_dir/congestion_edit.rpt
-revision2_route_block $out_dir/drc_edit.rpt $report
 
 check_macros
 check_supplies

@@ -1,8 +1,20 @@
-# Revision 2 ECO, hold sessions: one mode a session ($::env(MODE)) on the
-# parasitics extracted from the stage's routed database ($::env(ECO_SPEF)),
-# at SS, TT and FF. Hold is mended to the stage's margin with new buffers
-# only, which are legalized around every other cell, and the nets that the
-# session changed are routed before it ends.
+# Revision 2 ECO, hold sessions: one mode a session ($::env(MODE)), at SS,
+# TT and FF, with the test straps free except in shift (as in the base's
+# ECO stage). Hold is mended with new buffers only, which are legalized
+# around every other cell; the nets that a session changes lose their wires
+# and get global routes.
+#
+# ECO_SPEF names the parasitics: the base's before the block is routed
+# again, then those extracted from the stage's own route. Nets without
+# wires are left out of the file read (flow/spef_subset.py), so they are
+# timed with their pin loads only, which reads their paths short for hold.
+# ECO_SOURCE=edit mends every endpoint under the stage's margin
+# ($eco_hold_margin); ECO_SOURCE=round mends only when an endpoint lies under
+# the hold goal ($revision2_hold_goal), and then to the margin.
+# ECO_ROUTE=block routes the whole block again when any net is without
+# wires, in this session, after its global routes (revision2_route_block);
+# ECO_ROUTE=later leaves that to the next session; ECO_ROUTE=0 only times
+# the mode, with its own constraints as they stand.
 source flow/closing.tcl
 source flow/checks.tcl
 source flow/yotei_dmap/scan.tcl
@@ -13,20 +25,32 @@ set mode $::env(MODE)
 set corner_libs $routed_corner_libs
 read_corner_views
 read_db $build_dir/eco/$design.odb
+set out_dir $build_dir/eco
+set unrouted [unrouted_nets]
+set handle [open $out_dir/unrouted_$mode.txt w]
+puts $handle [join $unrouted \n]
+close $handle
+set spef $out_dir/hold_$mode.spef
+exec python3 flow/spef_subset.py $::env(ECO_SPEF) $out_dir/unrouted_$mode.txt $spef >@ stdout
 foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  read_spef -corner $corner $spef
 }
+file delete $spef
 set ::clock_tree_built 1
 timing_setup $mode
 set_wire_rc -clock -layer $clock_wire_layer
 set_wire_rc -signal -layer $signal_wire_layer
 routing_setup
 set block [ord::get_db_block]
-set out_dir $build_dir/eco
 set report $out_dir/eco.rpt
+set route $::env(ECO_ROUTE)
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : ""}]
+if {$route ni {0 later block} || ($route ne "0" && $source ni {edit round})} {
+  error "revision2: ECO_ROUTE=$route ECO_SOURCE=$source is not a hold session of the stage"
+}
 
 # ECO_ROUTE=0 only times the mode, with its own constraints as they stand
-if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
+if {$route eq "0"} {
   report_corners "$mode final" $out_dir/corners.rpt
   report_hold_classes "$mode final" $report $eco_hold_margin
   # Liberty's slew, capacitance and fanout limits, as sign-off's electrical
@@ -44,8 +68,30 @@ if {[info exists ::env(ECO_ROUTE)] && !$::env(ECO_ROUTE)} {
 if {$mode ni $eco_strapped_modes} {
   free_test_straps
 }
-report_corners "$mode before_hold" $out_dir/corners.rpt
-report_hold_classes "$mode before_hold" $report $eco_hold_margin
+report_corners "$mode before_hold ($source)" $out_dir/corners.rpt
+report_hold_classes "$mode before_hold ($source)" $report $eco_hold_margin
+set short 0
+foreach path_end [find_timing_paths -path_delay min -slack_max $revision2_hold_goal -group_path_count 200000 \
+                    -endpoint_path_count 1] {
+  if {[$path_end slack] * 1e12 < $revision2_hold_goal} {
+    incr short
+  }
+}
+set mend [expr {$source eq "edit" || $short > 0}]
+set line "revision2 hold $mode ($source): $short endpoints under the goal of $revision2_hold_goal ps,\
+  [expr {$mend ? "mended to $eco_hold_margin ps" : "nothing mended"}]"
+puts $line
+set handle [open $report a]
+puts $handle $line
+close $handle
+# A session that mends nothing and has no route to make leaves the
+# database as it is
+if {!$mend && ($route ne "block" || ![llength $unrouted])} {
+  set handle [open $out_dir/hold_$mode.added w]
+  puts $handle 0
+  close $handle
+  exit
+}
 
 proc net_pins {net} {
   set pins {}
@@ -69,8 +115,10 @@ foreach net [$block getNets] {
 set_routing_layers -signal $route_bottom_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $route_bottom_layer-$max_routing_layer $routing_adjustment
 global_route -start_incremental
-unset_dont_use [get_lib_cells $fast_vt_cells]
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
+if {$mend} {
+  unset_dont_use [get_lib_cells $fast_vt_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $repair_utilization
+}
 
 # Only new cells may move, and no cell of the database may change
 set added {}
@@ -112,7 +160,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set line [format "revision2 hold %s: %d buffers added, %d nets routed again" $mode [llength $added] [dict size $touched]]
+set line [format "revision2 hold %s (%s): %d buffers added, %d nets lose their wires" $mode $source [llength $added] \
+  [dict size $touched]]
 puts $line
 set handle [open $report a]
 puts $handle $line
@@ -121,12 +170,9 @@ set handle [open $out_dir/hold_$mode.added w]
 puts $handle [llength $added]
 close $handle
 
-if {[dict size $touched]} {
-  release_crossing_nets $added $report
-}
 global_route -end_incremental -congestion_report_file $out_dir/congestion_$mode.rpt
-if {[dict size $touched]} {
-  revision2_route $out_dir/drc_$mode.rpt $report
+if {$route eq "block" && [llength [unrouted_nets]]} {
+  revision2_route_block $out_dir/drc_$mode.rpt $report
 }
 check_macros
 check_supplies

@@ -16,6 +16,10 @@ set eco_prefix eco2_
 # A new pin farther than this from its signal's driver reads the signal
 # through a buffer next to the driver (eco_buffer_far_loads)
 set eco_far_load_um 25
+# Hold goal of the revision 2 sign-off (hold_slack_ns, 0.006 ns), in ps.
+# After a whole-block route a hold round mends only where an endpoint lies
+# under it, and then to the stage's margin ($eco_hold_margin).
+set revision2_hold_goal 6
 
 proc eco_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -349,162 +353,6 @@ proc tap_capture_flop {log} {
   error "revision2: Capture-DR is not in the recoding table of $log"
 }
 
-# Every routed net that the ECO did not change is held as a special net
-# while the router runs, with a copy of its wires as special wires, so that
-# the router takes it as fixed metal and routes only the changed nets. A
-# routed database read back into a new session does not read as clean to
-# the router (runs/functional_eco.rst), and without this its first
-# iteration repairs and reroutes untouched nets all over the block. The
-# router deletes the regular wires of special nets, so each held net's own
-# wire is detached meanwhile and attached again afterwards.
-proc wire_shapes {wire} {
-  set shapes {}
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list via $via {*}[$shape getViaXY]]
-      } else {
-        lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  odb::delete_dbWirePathItr $paths
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathShape $path_shape
-  return $shapes
-}
-
-# Boxes of the new cells, grown by a routing pitch, in buckets of 5 um
-proc cell_buckets {insts} {
-  set buckets {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set grown [list [expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] \
-                    [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]]
-    lassign $grown x0 y0 x1 y1
-    for {set bx [expr {$x0 / 5000}]} {$bx <= $x1 / 5000} {incr bx} {
-      for {set by [expr {$y0 / 5000}]} {$by <= $y1 / 5000} {incr by} {
-        dict lappend buckets $bx,$by $grown
-      }
-    }
-  }
-  return $buckets
-}
-
-# Whether a wire reaches into a new cell on the given layers and vias
-proc crosses_cells {shapes buckets layers vias} {
-  foreach shape $shapes {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape - via x y
-      if {[$via getName] ni $vias} continue
-      set box [list $x $y $x $y]
-    } else {
-      if {[[lindex $shape 1] getName] ni $layers} continue
-      set box [lrange $shape 2 5]
-    }
-    lassign $box x0 y0 x1 y1
-    set key [expr {(($x0 + $x1) / 2) / 5000}],[expr {(($y0 + $y1) / 2) / 5000}]
-    if {![dict exists $buckets $key]} continue
-    foreach cell [dict get $buckets $key] {
-      lassign $cell cx0 cy0 cx1 cy1
-      if {$x0 <= $cx1 && $x1 >= $cx0 && $y0 <= $cy1 && $y1 >= $cy0} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# A routed signal net whose M1 or M2 wire reaches into a new cell is routed
-# again with the changed nets rather than held, because its wire can cover
-# the new cell's pins. A clock net is released only where its M1 wire or
-# a V1 via lies in a new cell, which shorts to the cell's own metal without
-# the router seeing it (held as fixed metal, it is not checked against the
-# cell): in a development run a held clock leaf shorted so to
-# u_clock_recovery.delivered[3]_reg. A released net keeps its global routes
-# from the route stage, which guide it.
-proc release_crossing_nets {new_insts report} {
-  set buckets [cell_buckets $new_insts]
-  set released {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getSigType] eq "CLOCK"} {
-      set crossing [crosses_cells [wire_shapes [$net getWire]] $buckets {M1} {VIA12}]
-    } else {
-      set crossing [crosses_cells [wire_shapes [$net getWire]] $buckets {M1 M2} {VIA12 VIA23}]
-    }
-    if {$crossing} {
-      lappend released $net
-    }
-  }
-  foreach net $released {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set handle [open $report a]
-  puts $handle "revision2: [llength $released] routed nets cross a new cell on M1 or M2 and are routed again: [lmap net $released {$net getName}]"
-  close $handle
-  return [llength $released]
-}
-
-proc hold_routed_nets {} {
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set wire [$net getWire]
-    set shapes [wire_shapes $wire]
-    set copy [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-      odb::dbSBox_create $copy {*}[lrange $shape 1 end] NONE
-    }
-    # The router takes a special net's global routes for an unconnected
-    # net's (DRT-0218), so they are kept aside meanwhile
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-                        [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    $net clearGuides
-    lappend held [list $net $wire $shapes $guides]
-    $wire detach
-    $net setSpecial
-  }
-  return $held
-}
-
-proc release_held_nets {held} {
-  set changed 0
-  foreach entry $held {
-    lassign $entry net wire shapes guides
-    $net destroySWires
-    $net clearSpecial
-    foreach entry $guides {
-      lassign $entry layer via_layer box congested to_term jumper
-      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $guide setIsConnectedToTerm $to_term
-      $guide setIsJumper $jumper
-    }
-    if {[$net getWire] ne "NULL"} {
-      error "revision2: the router gave held net [$net getName] a wire"
-    }
-    $wire attach $net
-    if {[wire_shapes $wire] ne $shapes} {
-      incr changed
-    }
-  }
-  if {$changed} {
-    error "revision2: $changed held nets came back with other wires"
-  }
-}
-
 # Pin access that an earlier session stored in the database is cleared, so
 # that the router finds every access point afresh. Instances there carry
 # pattern indices that their masters no longer hold (the clock recovery's
@@ -525,154 +373,29 @@ proc clear_stored_pin_access {} {
   }
 }
 
-# Nets named in a router report
-proc report_nets {drc_file} {
-  set nets {}
-  set handle [open $drc_file]
-  while {[gets $handle line] >= 0} {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      dict set nets $name 1
+# Signal and clock nets of two or more pins without wires
+proc unrouted_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unrouted [$net getName]
     }
   }
-  close $handle
-  return [dict keys $nets]
+  return $unrouted
 }
 
-# Markers of a report of the router's checker, each as its type, layer and
-# box, with the nets that it names
-proc check_markers {check_file} {
-  if {![file exists $check_file]} {
-    error "revision2: no report of the router's checker at $check_file"
-  }
-  set markers {}
-  set type ""
-  set nets {}
-  set handle [open $check_file]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {violation type:\s*(.*\S)} $line -> found]} {
-      set type $found
-      set nets {}
-    } elseif {[regexp {srcs:} $line]} {
-      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-        lappend nets $name
-      }
-    } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
-      if {$type eq ""} {
-        close $handle
-        error "revision2: a marker without a type in $check_file: $line"
-      }
-      lappend markers [list "$type $layer [string map {" " ""} $box]" $nets]
-      set type ""
-    }
-  }
-  close $handle
-  return $markers
-}
-
-# Markers of a report of the router's checker that the base's report does
-# not have, each as a line of type, layer, box and nets. A database read
-# back into a new session gives this checker hundreds of markers that
-# sign-off's routing check leaves out (the section on DRT-1231 in the ECO
-# record), so only markers new since the base count. Returns the markers
-# and the signal and clock nets that they name.
-proc new_markers {check_file base_file} {
-  set base {}
-  foreach marker [check_markers $base_file] {
-    dict set base [lindex $marker 0] 1
-  }
-  set found {}
-  set nets {}
-  foreach marker [check_markers $check_file] {
-    lassign $marker key names
-    if {[dict exists $base $key]} continue
-    lappend found "$key $names"
-    foreach name $names {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets $name 1
-      }
-    }
-  }
-  return [list $found [dict keys $nets]]
-}
-
-# Detailed routing of the nets without wires. A held net that the router
-# reports against a changed one (a short where a new cell's pin lies under
-# its wire, say) is released, loses its wires and is routed with them in the
-# next pass, up to three passes. Any stop of the router, or a violation left
-# at the end, fails the stage: an unchanged or unrouted database must never
-# pass on as revision 2.
-proc revision2_route {drc_file report} {
-  global detail_route_iterations
-  set block [ord::get_db_block]
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    clear_stored_pin_access
-    set held [hold_routed_nets]
-    set held_names {}
-    foreach entry $held {
-      dict set held_names [[lindex $entry 0] getName] 1
-    }
-    set line "revision2: pass $pass, [llength $held] routed nets held while the others are routed"
-    puts $line
-    set handle [open $report a]
-    puts $handle $line
-    close $handle
-    # Early passes stop sooner, because a held wire that blocks a changed
-    # net is not moved by more iterations
-    set iterations [expr {$pass < 3 ? 12 : $detail_route_iterations}]
-    set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations \
-                         -drc_report_iter_step 5 -verbose 1} message]
-    release_held_nets $held
-    if {$failed} {
-      set handle [open $report a]
-      puts $handle "revision2: detailed routing stopped: $message"
-      close $handle
-      error "revision2: detailed routing stopped: $message"
-    }
-    set violations [detailed_route_num_drvs]
-    set released {}
-    foreach name [report_nets $drc_file] {
-      if {[dict exists $held_names $name]} {
-        lappend released $name
-      }
-    }
-    set handle [open $report a]
-    puts $handle "revision2: pass $pass, $violations violations after detailed routing, [llength $released] held nets in them: $released"
-    close $handle
-    if {!$violations} {
-      set unrouted {}
-      foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-          lappend unrouted [$net getName]
-        }
-      }
-      if {[llength $unrouted]} {
-        error "revision2: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
-      }
-      return
-    }
-    if {![llength $released]} {
-      break
-    }
-    # Released nets lose their wires and keep their global routes
-    foreach name $released {
-      odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
-  }
-  error "revision2: $violations routing violations left after pass [expr {min($pass, 3)}]"
-}
-
-# Detailed routing of the whole block from its global routes: every signal
-# and clock wire goes and the router routes the block again, as the base's
-# own ECO stage does (flow/eco.tcl). A route of only the changed nets, with
-# the others held as fixed metal, ended at 0 router violations but left
-# corner and end-of-line spacing faults against held wires that sign-off's
-# routing and drc found, and the two ways tried to repair those on the
-# read-back database (the marker nets routed again against the held ones,
-# or left free with their wires) did not end: 916 violations after the first
-# iteration, or a stop on DRT-1231 at an untouched scan enable
-# (runs/functional_eco.rst). Any stop of the router, a violation left, or a
-# net left without wires fails the stage.
+# Detailed routing of the whole block from its global routes, in the
+# session that made them: every signal and clock wire goes and the router
+# routes the block again, as the base's own ECO stage does (flow/eco.tcl).
+# A route of only the changed nets, with the others held as fixed metal,
+# ended at 0 router violations but left corner and end-of-line spacing
+# faults against held wires that sign-off's routing and drc found (first
+# clean run of revision 2), and again after a hold round (18 markers on 27
+# nets); every router start on a read-back database with its wires in place
+# stopped on DRT-1231 at an untouched scan pin (runs/functional_eco.rst).
+# So the stage mends hold before this route, and a later round that must
+# mend hold again routes the whole block once more. Any stop of the router,
+# a violation left, or a net left without wires fails the stage.
 proc revision2_route_block {drc_file report} {
   global detail_route_iterations
   set block [ord::get_db_block]
@@ -695,12 +418,7 @@ proc revision2_route_block {drc_file report} {
     error "revision2: detailed routing of the block stopped: $message"
   }
   set violations [detailed_route_num_drvs]
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-      lappend unrouted [$net getName]
-    }
-  }
+  set unrouted [unrouted_nets]
   set handle [open $report a]
   puts $handle "revision2: block routed in [expr {[clock seconds] - $start}] s, $violations violations,\
     [llength $unrouted] nets without wires"
