@@ -314,9 +314,12 @@ scripts were written.
        lies inside the changed module, and a route had moved the worst fast
        corner hold by 2.0 to 4.4 ps.
      - High
-     - After the last route the stage extracts, times every mode at SS, TT
-       and FF, mends hold to 8 ps, routes and times again. The new registers
-       stay off the loop's gated clock leaves and out of the scan link into
+     - The stage mends hold to 8 ps in ``shift`` and ``tap`` before its
+       whole-block route, on the base's parasitics. After each route it
+       extracts and times every mode at SS, TT and FF; where an endpoint
+       lies under the +6 ps goal it mends to 8 ps, routes the block again
+       and times again. The new registers stay off the loop's gated clock
+       leaves and out of the scan link into
        ``u_clock_recovery.frame_freq_center[12]_reg/SI``.
      - The ``hold_slack_ns`` goal of the revision 2 sign-off; the hold
        readings of each round in ``runs/functional_eco.rst``.

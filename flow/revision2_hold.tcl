@@ -5,9 +5,16 @@
 # and get global routes.
 #
 # ECO_SPEF names the parasitics: the base's before the block is routed
-# again, then those extracted from the stage's own route. Nets without
-# wires are left out of the file read (flow/spef_subset.py), so they are
-# timed with their pin loads only, which reads their paths short for hold.
+# again, then those extracted from the stage's own route. Every net is first
+# estimated from placement, and the file is read over that without the nets
+# that have no wires (flow/spef_subset.py), so that only those keep their
+# estimates. A new register's clock pin so gets its leaf's wire delay: with
+# the clock leaves of the edit timed on pin loads alone,
+# u_clock_recovery.holdover_reg/SI read at least 8 ps before the route and
+# +4.2 ps after it. On the base database with one clock leaf left out of
+# the file, the estimate put that leaf's sinks 1.4 ps early at FF, every
+# other endpoint read as with the whole file, and repair_timing left the
+# file's parasitics as they were (development sessions, runs/functional_eco.rst).
 # ECO_SOURCE=edit mends every endpoint under the stage's margin
 # ($eco_hold_margin); ECO_SOURCE=round mends only when an endpoint lies under
 # the hold goal ($revision2_hold_goal), and then to the margin.
@@ -32,6 +39,10 @@ puts $handle [join $unrouted \n]
 close $handle
 set spef $out_dir/hold_$mode.spef
 exec python3 flow/spef_subset.py $::env(ECO_SPEF) $out_dir/unrouted_$mode.txt $spef >@ stdout
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -signal -layer $signal_wire_layer
+estimate_parasitics -placement
 foreach corner [dict keys $corner_libs] {
   read_spef -corner $corner $spef
 }
