@@ -538,10 +538,125 @@ every session tried, whatever was held; only a route from global routes
 alone (every wire cleared) and a route in the session that made the global
 routes of the changed nets have ended.
 
-What is open for the stage: a way to route the hold rounds' buffers that
-the checker passes. The ways left are to mend hold in the edit session,
-before the whole-block route, with a margin that the route's movement
-(about 11 ps here) does not use up, so that no round needs routing; or to
-route each round's nets in the session that makes their global routes and
-then let the router repair, in that same session, the faults against the
-nets it held.
+That continuation also misread its own round 1: the scan input at -5.3 ps,
+``u_egress_buf.g_lane[3].wr_stage[19]_reg/SI``, is the new link behind
+``delivered[3]``, not a base path that the route moved. The section below
+measures the movement.
+
+Hold before the whole-block route
+---------------------------------
+
+How far a whole-block route moves hold was read in development sessions
+(a short script, not part of the flow) at every endpoint under 40 ps in
+``shift``, on the base's final database with its SPEF and on the stage's
+database after its first whole-block route with that route's extraction:
+over the 11,509 endpoints in both, the change had a mean of +0.03 ps and a
+standard deviation of 0.82 ps; 102 lost more than 2 ps, 15 more than 3 and
+the worst 7.8 ps (``in_data[3]_reg/SI``, 35.7 to 27.9). Of the 491 endpoints
+under 12 ps in the base the largest loss was 2.0 ps, and none fell under
+6 ps. So the hold that a round had to mend was the patch's own, and it can
+be mended before the route.
+
+Since 0b5f1ac the edit session ends after its global routes, and two hold
+sessions follow on the base's parasitics (``flow/revision2_hold.tcl``):
+``shift``, then ``tap``, each mending every endpoint under 8 ps with new
+buffers; the ``tap`` session then routes the whole block from its global
+routes. The nets without wires are left out of the SPEF that they read
+(``flow/spef_subset.py``; seen to fail on a file without a name map and on
+a D_NET without ``*END``). After the route each round extracts and times
+``shift`` and ``tap``; it mends only where an endpoint lies under the
+sign-off goal of +6 ps, then to 8 ps, and routes the whole block again. The
+held route of a round's nets and the checker sessions that judged it are
+gone.
+
+``make revision2-eco THREADS=8`` at 0b5f1ac on the build above (base
+stages reused; a clean base build ran beside it at 8 threads), 15,146 s in
+all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Hold under 8 ps before repair (worst)
+     - Under +6 ps
+     - Buffers
+   * - ``shift``, base parasitics
+     - scan inputs 15 (-19.3 ps), same branch 9 (+3.7), across branches 7
+       (+6.4), from ports 3 (+7.9)
+     - 12
+     - 31
+   * - ``tap``, base parasitics, then the whole-block route (6,545 s, 0
+       violations)
+     - scan inputs 2 (+3.4)
+     - 1
+     - 2
+   * - Round 1, ``shift``
+     - scan inputs 4 (+4.2 ps, ``u_clock_recovery.holdover_reg/SI``),
+       across branches 7 (+6.9)
+     - 1
+     - 11
+   * - Round 1, ``tap``, then the whole-block route (6,673 s, 0 violations)
+     - none
+     - 0
+     - 0
+   * - Round 2, ``shift`` and ``tap``
+     - from ports 6 (+7.6)
+     - 0
+     - 0
+
+The patch and its hold buffers are 111 cells. The one miss of round 1 lay
+behind a new register: its clock leaf had lost its wires in the edit, and
+with nothing estimated for it its sinks read early, so the link into
+``holdover_reg`` read at least 8 ps before the route and +4.2 ps after it,
+which cost the second whole-block route. Since 7dbf34b each hold session
+first estimates every net from placement and then reads the SPEF over that,
+so that only the nets without wires keep their estimates. On the base's
+final database with the clock leaf of ``u_apb_regs.g_counter[8].count[13]_reg``
+left out of the file (development sessions, ``shift``): that register's
+clock arrived 1.4 ps early at FF against the whole file (209.7 against
+211.1 ps), the 494 other endpoints under 12 ps read exactly as with the
+whole file, and ``repair_timing -hold`` left the file's parasitics as they
+were. A stage run with that change has not yet been made.
+
+The stage's last timing (``corners.rpt``, every mode with its own
+constraints, on the round 2 extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS / TT / FF
+     - Liberty slew, capacitance, fanout violations
+   * - ``func``, ``capture``, ``tap``
+     - +15.6 ps (``u_apb_regs.g_counter[6].u_gate.u_icg/ENA``)
+     - +19.6 / +12.7 / +7.6 ps (``in_data[97]_reg/D`` at FF)
+     - 0, 0, 0
+   * - ``mbist``
+     - +15.6 ps
+     - +19.6 / +12.7 / +7.4 ps
+     - 0, 0, 0
+   * - ``shift``
+     - +1,828 ps
+     - +19.6 / +10.2 / +7.6 ps
+     - 0, 0, 0
+
+Sign-off of that database (``make revision2-signoff THREADS=8`` in the
+same build, without ``--record``; excerpt in
+``signoff_revision2_dev_run.txt``): 29 groups passed, ``frozen`` (cells
+added 111, removed 0, resized 0, moved 0, nets rerouted 22,850; ports,
+pins, pin order, outline, placement and clock tree kept), ``routing``,
+``drc``, ``lvs``, ``electrical``, ``slack`` (setup +15.6 ps at SS),
+``equiv``, ``rtl``, ``goals`` (hold +7.2 ps, 5 of 5) and ``faults`` among
+them. The verdict is SIGNOFF FAIL on ``record`` alone: the run was not
+recorded, and ``runs/signoff.csv`` has no row for the revision 2
+configuration. The own checks on that final netlist (reset and X, BIST of
+12 macros and the stuck bit, TAP with IDCODE 0x27D3A001 and its bad-input
+runs, scan, Vt, macros, PDL) and the hand-off read-back passed. Not run on
+it: ``--release``; the committed final-netlist records stay those of the
+clean build of 391ad28.
+
+What is open for the stage: the clean ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` with both revisions at 7dbf34b or later, which
+also shows whether the placement estimate of the edit's nets spares the
+second whole-block route, then ``--release`` and a second build compared.

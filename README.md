@@ -25,13 +25,14 @@ changes are `eco/revision2.patch`, which make applies to a copy under
 `build/revision2/src`. The ECO (`make revision2-eco`) patches the base's
 last routed database before fill, routes the whole block again from its
 global routes, mends hold and writes revision 2's final database and
-views. Its record is `runs/functional_eco.rst`. Revision 2 is not signed
-off: its last sign-off (clean build of 391ad28) failed in three groups, and
-the stage as changed since (far-load buffers, whole-block route, checks
-with the router's checker) has not yet reached a sign-off run (see "What is
+views. Its record is `runs/functional_eco.rst`. Revision 2 is not yet signed
+off: a development build of 0b5f1ac passed all 29 technical groups of its
+sign-off (hold +7.2 ps, setup +15.6 ps at SS, 111 cells added), and the
+verdict failed only on `record`, because that run was not recorded; the
+clean, recorded run and `--release` are still to come (see "What is
 closed and what is open"). Release v1.2 (targets table below, from its
 release run of 6b9aa5a) is the signed-off design and no revision 2 release
-is tagged. The layout of revision 2 from the build of 391ad28 is
+is tagged. The layout of revision 2 from that development build is
 `runs/route_revision2.png`.
 
 ## What changed since v1.2 (revision 2)
@@ -182,7 +183,7 @@ Open:
   `rtl`, `lvs`, `slack` (+8.1 ps setup at SS), `goals` (hold +7.7 ps) and
   `faults` among them. `--release` and a clean `make signoff` with both
   revisions were not run. Release v1.2 stays the signed-off design.
-- Routing of the ECO (`runs/functional_eco.rst`, sections from After the
+- Routing of the ECO (history; `runs/functional_eco.rst`, sections from After the
   clean run on). A route of only the changed nets against held wires ends
   at 0 router violations but leaves corner and end-of-line spacing faults
   that the router's checker and sign-off find (73 new markers on 112 nets
@@ -197,24 +198,22 @@ Open:
   (6,306 s, 0 router violations), and the `nets_rerouted` goal is 45,000
   with that reason (the review's finding E2); `cells_added` is budgeted at
   300. Sign-off of that route is not yet run.
-- Hold after the whole-block route does not yet converge. It moved a scan
-  input's hold to -5.3 ps in `shift` (round 1 of a hand-run continuation of
-  the stage on that database); the 19 hold buffers, routed against held
-  wires, brought 18 new checker markers back, and the stage's repair of
-  those is another whole-block route, which moves hold again. A router run
-  on that database with every wire kept stopped on DRT-1231 at another
-  untouched scan input in its third iteration. Not yet run:
-  the rounds to their end, the final timing and electrical figures, the
-  final and hand-off stages, sign-off of revision 2, `--release`, a clean
-  `make signoff` with both revisions and a second build compared.
-- The router's checker on a read-back database reports false markers at its
-  tiles' edges, as sign-off's description of its routing check says; the
-  stage compares each check with the reading taken right after the last
-  whole-block route, so it does not judge that route's own wires, which
-  only sign-off's `routing` and `drc` judge. The checker takes about 30 GB
-  on the whole block with the nets held as special wires (18 GB without),
-  so the stage runs its sessions one at a time and no second build fits
-  beside it.
+- Hold of the ECO (`runs/functional_eco.rst`, section Hold before the
+  whole-block route). The stage mends hold before its whole-block route on
+  the base's parasitics and, after each route, only where an endpoint lies
+  under +6 ps. In the development run of 0b5f1ac a new scan link read
+  +4.2 ps after the first route, which cost a second whole-block route
+  (the stage took 15,146 s); the run then converged (hold +7.4 ps in every
+  mode, no slew, capacitance or fanout violation) and its sign-off passed
+  every technical group. Since 7dbf34b the nets without wires are estimated
+  from placement in those sessions; whether that spares the second route
+  is not yet measured. Not yet run: the clean `make signoff THREADS=8
+  SIGNOFF_ARGS=--record` with both revisions, `--release` on revision 2, a
+  second build compared. A clean build of the base alone takes about 5 h
+  and the ECO stage 2 to 4 h on this machine, so the clean run spans more
+  than one working session.
+- CI takes about 35 minutes, over its 20-minute aim; a version that runs
+  the function checks beside the flow was written but not yet run.
 - Repeatable builds are shown with one OpenROAD, Yosys and KLayout, at 8
   threads: pairs of clean builds on one machine, and one clean rebuild of
   the base on a newly booted machine of the same kind, whose result files
