@@ -290,6 +290,18 @@ record of each run is the file named in the first column.
        markers new since the reference on 27 nets
      - not counted
      - not counted
+   * - :doc:`functional_eco` hold before the whole-block route
+     - ``make revision2-eco THREADS=8`` at 0b5f1ac on the rebuilt base, then
+       ``make revision2-signoff THREADS=8`` without ``--record``
+     - Sign-off of revision 2 (29 groups pass; ``record`` fails, not recorded)
+     - +15.6 at SS
+     - 0.0
+     - +7.2 at FF (sign-off), +7.4 in the stage's own timing
+     - not read
+     - router 0 in both whole-block routes (6,545 s and 6,673 s); sign-off's
+       ``drc``, ``routing`` and ``lvs`` pass
+     - 43,833
+     - 6,295
 
 Records that are not flow runs of the whole block:
 
