@@ -5,49 +5,79 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs="${CI_JOBS:-8}"
+# Two lanes run side by side: the function checks and the simulations on
+# the RTL in one, the flow through placement and the checks on its netlists
+# in the other. They share only the cell models, which are written first,
+# and no run folder: the planted-X check (check-xprop-bad), whose folder does
+# not follow the netlist, runs in the function lane alone.
+jobs="${CI_JOBS:-6}"
 threads="${CI_THREADS:-8}"
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+results=build/ci/results
+rm -rf "$results"
+mkdir -p "$results"
 
 step() {
   local name="$1"
   shift
+  local start=$SECONDS
   echo "ci: step $name: $*"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: step $name passed"
+    echo passed > "$results/$name"
+    echo "ci: step $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "ci: step $name FAILED, last lines of build/ci/$name.log:"
+    echo failed > "$results/$name"
+    echo "ci: step $name FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
     tail -n 25 "build/ci/$name.log"
   fi
   grep -E "^(PASS|FAIL|OPEN|SIGNOFF) " "build/ci/$name.log" | cut -c1-200 || true
 }
 
-step model python3 model/test_model.py
-step function signoff run signoff/yotei_dmap.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
-step revision2-source make revision2-source
-step revision2-model python3 build/revision2/src/model/test_model.py
-step revision2-function signoff run signoff/yotei_dmap_revision2.toml --only lock,design,bench,coverage,mutants \
-  --out build/ci/revision2_function -j "$jobs"
-step flow make ci-flow THREADS="$threads"
-step bumps make check-bumps
-step early signoff run signoff/yotei_dmap.toml --early build/yotei_dmap/place/yotei_dmap.odb --out build/ci/early -j "$jobs"
-step checks-rtl make checks
-step revision2-checks-rtl make revision2-check-xprop revision2-check-xprop-bad revision2-check-bist \
-  revision2-check-tap revision2-check-tap-revision1 revision2-check-pdl
-step pdl make check-pdl
-step pdl-bad make check-pdl-bad
-step macro-power-bad make check-macro-power-bad
-step assertions make check-assertions
-step assertions-bad make check-assertions-bad
-step checks-synth make checks NETLIST=build/yotei_dmap/synth/yotei_dmap.v
-step checks-scan make check-scan NETLIST=build/yotei_dmap/place/yotei_dmap.v SCAN_CHAINS=build/yotei_dmap/place/yotei_dmap.scan_chains
+function_lane() {
+  step model python3 model/test_model.py
+  step function signoff run signoff/yotei_dmap.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
+  step revision2-source make revision2-source
+  step revision2-model python3 build/revision2/src/model/test_model.py
+  step revision2-function signoff run signoff/yotei_dmap_revision2.toml --only lock,design,bench,coverage,mutants \
+    --out build/ci/revision2_function -j "$jobs"
+  step checks-rtl make checks
+  step revision2-checks-rtl make revision2-check-xprop revision2-check-xprop-bad revision2-check-bist \
+    revision2-check-tap revision2-check-tap-revision1 revision2-check-pdl
+  step pdl make check-pdl
+  step pdl-bad make check-pdl-bad
+  step macro-power-bad make check-macro-power-bad
+  step assertions make check-assertions
+  step assertions-bad make check-assertions-bad
+}
 
+flow_lane() {
+  step flow make ci-flow THREADS="$threads"
+  step bumps make check-bumps
+  step early signoff run signoff/yotei_dmap.toml --early build/yotei_dmap/place/yotei_dmap.odb --out build/ci/early -j "$jobs"
+  step checks-synth make check-xprop check-bist check-bist-stuck check-tap check-tap-bad check-vt check-macros \
+    NETLIST=build/yotei_dmap/synth/yotei_dmap.v
+  step checks-scan make check-scan NETLIST=build/yotei_dmap/place/yotei_dmap.v SCAN_CHAINS=build/yotei_dmap/place/yotei_dmap.scan_chains
+}
+
+step cells make build/checks/cells/asap7_cells.v
+function_lane &
+function_pid=$!
+flow_lane &
+flow_pid=$!
+wait "$function_pid" "$flow_pid"
+
+passed=$(grep -lx passed "$results"/* 2>/dev/null | wc -l)
+failures=()
+for file in "$results"/*; do
+  if ! grep -qx passed "$file"; then
+    failures+=("$(basename "$file")")
+  fi
+done
+failed=${#failures[@]}
+# 18 steps in all: a lane that died early leaves steps without a result
+if [ $((passed + failed)) -ne 18 ]; then
+  echo "ci: $((passed + failed)) of 18 steps left a result"
+  failed=$((failed + 18 - passed - failed))
+fi
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
 fi
