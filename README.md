@@ -212,8 +212,6 @@ Open:
   second build compared. A clean build of the base alone takes about 5 h
   and the ECO stage 2 to 4 h on this machine, so the clean run spans more
   than one working session.
-- CI takes about 35 minutes, over its 20-minute aim; a version that runs
-  the function checks beside the flow was written but not yet run.
 - Repeatable builds are shown with one OpenROAD, Yosys and KLayout, at 8
   threads: pairs of clean builds on one machine, and one clean rebuild of
   the base on a newly booted machine of the same kind, whose result files
@@ -265,6 +263,10 @@ sign-off's early check on the placed database, and the project's own
 checks on the RTL and on the synthesized and placed netlists (reset and X,
 BIST from the TAP pins, the PDL replay, scan shift, assertions, and the
 bad-input case of each). It ends with a line `N passed, N failed`.
+The function checks and the flow run as two lanes side by side
+(`CI_JOBS`, 6 by default, jobs for sign-off's runs and 8 threads for
+OpenROAD); a fresh clone of 8e9cd11, run with an empty `HOME` beside two
+8-thread builds, passed 18 of 18 steps in 18 min 41 s.
 
 The whole flow and sign-off run with
 
