@@ -138,15 +138,17 @@ handoff: final
 	  --outputs $(HANDOFF_VIEWS) -- env HANDOFF_SOURCE=$(BUILD_DIR)/final HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(OPENROAD) flow/handoff.tcl
 
-# The hand-off views and the own checks on the final netlist, then sign-off,
-# then the own checks on the figures of that run. Every step runs, and the
-# target fails if any of them does. SIGNOFF_ARGS=--record writes the run's
-# figures to runs/signoff.csv; the hand-off manifest and the final-netlist
-# records are written before that, so that they name the checkout as it was.
+# The hand-off views of both revisions and the own checks on the final
+# netlist, then sign-off, then the own checks on the figures of that run,
+# then revision 2's checks and sign-off. Every step runs, and the target
+# fails if any of them does. SIGNOFF_ARGS=--record writes the run's figures
+# to runs/signoff.csv; both hand-off manifests are written before any record
+# of the run, so that they name the checkout as it was, not a dirty one.
 SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) revision2-handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	$(MAKE) checks NETLIST=$(BUILD_DIR)/final/$(DESIGN).v || status=1; \
 	$(MAKE) check-scan NETLIST=$(BUILD_DIR)/final/$(DESIGN).v \

@@ -321,8 +321,9 @@ scripts were written.
        and times again. The new registers stay off the loop's gated clock
        leaves and out of the scan link into
        ``u_clock_recovery.frame_freq_center[12]_reg/SI``.
-     - The ``hold_slack_ns`` goal of the revision 2 sign-off; the hold
-       readings of each round in ``runs/functional_eco.rst``.
+     - The ``hold_slack_ns`` goal of the revision 2 sign-off (+7.247 ps in
+       the recorded run of 37e8204); the hold readings of each round in
+       ``runs/functional_eco.rst``.
    * - E4
      - ``keep clock_tree`` fails on any new register, since the tree's sinks
        change.

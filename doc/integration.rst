@@ -25,6 +25,11 @@ functional ECO on the routed layout of revision 1 (release v1.2), so the
 abstract is unchanged and the chip's floorplan, pin connections and power
 hookup stand as they are. ``make revision2-handoff`` writes its views into
 ``build/revision2/yotei_dmap/handoff``, under the same names as revision 1's.
+Revision 2 is signed off: ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+on a clean checkout of 37e8204 passed every group of its sign-off, and the
+release check passes on its database (run record *Functional ECO of
+revision 2*, section The recorded clean run). The figures in this section
+come from that run.
 
 The chip must take these again:
 
@@ -35,8 +40,9 @@ The chip must take these again:
    * - View
      - Why it changes
    * - ``yotei_dmap.gds``
-     - 50 cells of the logic patch and the hold buffers of the ECO, and the
-       nets that were routed again
+     - 98 new cells (the 67 of the logic patch and 31 hold buffers), and
+       the signal nets, which the ECO routed again from their global routes
+       (22,484 nets changed)
    * - ``yotei_dmap.v``
      - The patch, five new scan registers
        (``u_clock_recovery.holdover_reg`` and
@@ -45,7 +51,7 @@ The chip must take these again:
      - The rerouted nets
    * - ``yotei_dmap_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Written again from the new database; the arcs move with the new
-       parasitics
+       parasitics, and the clock insertion delays by at most 0.5 ps
    * - ``yotei_dmap.scan_chains``
      - One new register in each of chains 9 to 13, which now hold 445
        flops; the chains still hold 444 or 445
@@ -55,7 +61,9 @@ The chip must take these again:
      - Written again from the new database. They keep every clock and
        budget, and differ from revision 1's only where a port delay names
        the register nearest the mean clock arrival as its reference pin
-       and that choice moved.
+       and that choice moved: ``u_egress_buf.g_lane[2].wr_ptr[3]_reg`` in
+       place of ``wr_ptr[6]_reg`` (928 to 932 lines a mode; with the
+       reference pins taken out the files are equal).
 
 ``yotei_dmap.lef`` is byte-identical to revision 1's. The ports, pins,
 outline, placement of every revision 1 cell and the clock tree (but for

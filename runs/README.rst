@@ -302,6 +302,21 @@ record of each run is the file named in the first column.
        ``drc``, ``routing`` and ``lvs`` pass
      - 43,833
      - 6,295
+   * - :doc:`functional_eco` (The recorded clean run)
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean checkout
+       of 37e8204 (base built there at 98163c2 from the same inputs), then
+       ``signoff run signoff/yotei_dmap_revision2.toml --release``; a second
+       build of 37e8204 gave the same revision 2 files but the manifest
+     - Sign-off of both revisions, SIGNOFF PASS (base 27 groups, revision 2
+       30); the release sign-off of revision 2 passes (31)
+     - +15.5 at SS
+     - 0.0
+     - +7.2 at FF, every mode
+     - not read
+     - router 0 in both whole-block routes (5,748 s and 6,027 s); sign-off's
+       ``drc``, ``routing`` and ``lvs`` pass
+     - 43,820
+     - 6,294
 
 Records that are not flow runs of the whole block:
 
@@ -314,5 +329,7 @@ Records that are not flow runs of the whole block:
 * :doc:`hold_margin`: the block's hold margin, what the flow does for it,
   and where the ECO's hold buffers went.
 * :doc:`final_netlist_bist`, :doc:`final_netlist_tap`: the BIST and TAP
-  checks on the release run's final netlist, written by ``make
-  record-results``.
+  checks on the base's final netlist, written by ``make record-results``
+  in the recorded run of 37e8204 (the same netlist as the release run of
+  v1.2); :doc:`final_netlist_bist_revision2`,
+  :doc:`final_netlist_tap_revision2` the same for revision 2.

@@ -15,13 +15,13 @@ the simulation log.
    * - Netlist
      - ``build/yotei_dmap/final/yotei_dmap.v``
    * - Run
-     - make signoff on 6b9aa5a
+     - make signoff on 37e8204
    * - Stage key
      - ``4322c645a0919a0e2cacc2289b9352b79cb6fa0444e01ec0c5b6dcfe43b04f61`` (``inputs.sha256`` of the stage folder)
    * - Netlist SHA-256
      - ``98949d3cb210ddfe762637b6c509b18a43a006b8bf83971943ec505cc799ba18``
    * - Checkout
-     - ``6b9aa5aae6f5b26dc4484d7a806d0fae5bbdf914``
+     - ``37e82048f6fb7e8563c89b08ab34514a6892aa1a``
 
 .. list-table::
    :header-rows: 1

@@ -15,13 +15,13 @@ opcodes and SIB order were taken from the ICL. This record was written by
    * - Netlist
      - ``build/revision2/yotei_dmap/final/yotei_dmap.v``
    * - Run
-     - make revision2-signoff steps on 391ad28
+     - make signoff on 37e8204
    * - Stage key
-     - ``204a5f2ae689834724447b0b0819a9a13da57cc247dc1679b1b417d9bd16d4d4`` (``inputs.sha256`` of the stage folder)
+     - ``a95c0182b1cdc0d31a774f47e6708d6ef19c4406c8039e28ef448ad8dc8fe174`` (``inputs.sha256`` of the stage folder)
    * - Netlist SHA-256
-     - ``be94e02f53196052d7b840956874dff4a28ebc0f38893dd1c1dfbafa92e43128``
+     - ``661a2020a8dd816d7c0c6a0c6be053e0be5750b7f97a2e928f8bfb14e8eeef8c``
    * - Checkout
-     - ``391ad2895747b530092679d2712d72a06bb8045a``
+     - ``37e82048f6fb7e8563c89b08ab34514a6892aa1a with uncommitted changes``
    * - Sources
      - ``build/revision2/src`` (benches, ICL and PDL)
 

@@ -12,7 +12,8 @@ the final stage and the hand-off views of revision 2.
 The stage was developed by hand on a copy of build A of v1.2
 (:doc:`repeatable_runs`), whose result files are identical to a clean
 build's, at 8 threads. The figures in the first sections come from those
-runs. The clean run is recorded at the end.
+runs. The recorded clean run, whose revision 2 is signed off, is the last
+section.
 
 The logic patch
 ---------------
@@ -656,7 +657,190 @@ runs, scan, Vt, macros, PDL) and the hand-off read-back passed. Not run on
 it: ``--release``; the committed final-netlist records stay those of the
 clean build of 391ad28.
 
-What is open for the stage: the clean ``make signoff THREADS=8
+What was then open for the stage: the clean ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` with both revisions at 7dbf34b or later, which
 also shows whether the placement estimate of the edit's nets spares the
-second whole-block route, then ``--release`` and a second build compared.
+second whole-block route, then ``--release`` and a second build compared;
+the sections below record them.
+
+The placement estimate of the new clock leaf
+--------------------------------------------
+
+With 7dbf34b the stage still needed its second whole-block route. In both
+builds of 37e8204 (section `The recorded clean run`_), the sessions before
+the route added 25 buffers in ``shift`` and 2 in ``tap``, one fewer than at
+0b5f1ac in ``shift`` and the same in ``tap``, and after the route
+``u_clock_recovery.holdover_reg/SI`` again read +4.1 ps in ``shift`` at FF,
+so round 1 added 4 buffers and routed the block again.
+
+Why was read in a development session (a short script, not part of the
+flow) on build B's database after round 1's ``shift`` session, whose new
+buffer ``hold9636`` now drives that scan input, with round 1's extraction.
+Four readings of the same path at FF differ only in which nets are
+estimated from placement (``estimate_parasitics -placement``) instead of
+read from the extraction; the buffer's own nets are estimated in all four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimated from placement
+     - Hold slack of ``holdover_reg/SI``
+     - Clock at ``holdover_reg/CLK``
+   * - nothing else (as extracted)
+     - +17.6 ps
+     - 224.8 ps (leaf load 19.4 fF, wire to the pin 2.8 ps, slew 18.4 ps)
+   * - the leaf ``clknet_leaf_51_clk_regs``
+     - +23.9 ps
+     - 220.1 ps (leaf load 9.0 fF, wire 0.0 ps, slew 10.3 ps)
+   * - the scan link into the buffer
+     - +14.2 ps
+     - 224.8 ps
+   * - both
+     - +20.4 ps
+     - 220.1 ps
+
+So the estimate of the leaf that the edit gave its new sink is the cause:
+it carries half of the routed leaf's load and no wire delay to the sink,
+so the new register's clock reads 4.7 ps early and its hold time 1.6 ps
+short (a faster slew), 6.3 ps in all, of which the estimate of the scan
+link's own wire gives back 3.5 ps. Mended to 8 ps before the route, the
+link reads about 4 ps after it, under the goal. The base test of 7dbf34b
+had left out a leaf that kept its sinks and wires, where the error was
+1.4 ps. A fix that follows from this reading, mending the scan inputs of
+the new registers before the route to 8 ps plus the 6.3 ps, or timing
+their leaves with the base's extraction of those leaves, is not yet made;
+the stage as it stands converges in its second round at the cost of a
+second whole-block route (about 1 h 50 min at 8 threads beside another
+build).
+
+The recorded clean run
+----------------------
+
+Build A is the recorded run: a fresh clone whose empty build folder first
+built the base with ``make handoff THREADS=8`` at 98163c2, then pulled
+37e8204 (no input of a base stage changed between the two) and ran
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` there, 15:51 to 20:52. It
+reused the base's stages by their inputs' contents, ran the base's checks,
+records and sign-off, then revision 2's synthesis, ECO, final stage, views,
+own checks, records and sign-off. Build B is a second checkout of 37e8204
+(``make revision2-handoff THREADS=8``) whose base stages had been built
+from the same inputs in an earlier session; it ran beside A.
+
+The base's result files in A equal those of release v1.2 in the table of
+:doc:`repeatable_runs` in 91 of 92 files, the GDS (``7c48a292a1ac2064``)
+among them; the hand-off manifest differs, since it names the commit that
+built it (98163c2 for 6b9aa5a). The base's sign-off passed
+(``SIGNOFF PASS yotei_dmap: 27 passed``); its ``lock`` check read N/A in
+that run, because the clone's parent folder held no copy of the locked
+limits then, and passed in a run of its own afterwards (``--only lock``,
+2 of 2 items), as revision 2's sign-off, started later, judged it too.
+
+The ECO, the same in A and B but for the router's times (``eco.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Hold under 8 ps before repair (worst)
+     - Under +6 ps
+     - Buffers
+   * - The edit
+     - 67 cells (5 registers, 45 gates, 17 buffers for far pins), 120 nets
+     -
+     -
+   * - ``shift``, base parasitics
+     - scan inputs 15 (-19.3 ps), same branch 9 (+3.7), across branches 7
+       (+6.4), from ports 3 (+7.9)
+     - 12
+     - 25
+   * - ``tap``, base parasitics, then the whole-block route (A 5,748 s,
+       B 5,821 s, 0 violations, 0 nets without wires)
+     - same branch 5 (+3.7 ps), scan inputs 6 (+2.2)
+     - 9
+     - 2
+   * - Round 1, ``shift``
+     - across branches 1 (+5.8 ps), from ports 1 (+7.8), scan inputs 2
+       (+4.1, ``u_clock_recovery.holdover_reg/SI``)
+     - 3
+     - 4
+   * - Round 1, ``tap``, then the whole-block route (A 6,027 s, B 6,148 s,
+       0 violations)
+     - across branches 1 (-8.5 ps, ``u_egress_buf.g_lane[3].wr_stage[41]_reg/D``,
+       on a net that the ``shift`` session's buffer had just split, read on
+       placement estimates; ``repair_timing`` found it met and added nothing)
+     - 1
+     - 0
+   * - Round 2, ``shift`` and ``tap``
+     - across branches 1 (+7.4 ps), scan inputs 3 (+7.2)
+     - 0
+     - 0
+
+The stage took 13,488 s in A and 13,857 s in B: 98 cells added (the edit's
+67 and 31 hold buffers, against 111 at 0b5f1ac), none removed, resized or
+moved. The final stage took 190 s, the views 425 s.
+
+Timing before (release v1.2, :doc:`release_run`) and after (revision 2,
+sign-off of A):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - v1.2
+     - Revision 2
+   * - Setup at SS, every at-speed mode
+     - +14.9 ps
+     - +15.5 ps (``u_apb_regs.g_counter[8].u_gate.u_icg/ENA``)
+   * - Setup at TT / FF (``func``)
+     - +142.8 / +177.6 ps
+     - +141.8 / +177.7 ps
+   * - Hold at FF, every mode
+     - +6.0 ps
+     - +7.2 ps (``u_decoder.payload_lower[463]_reg/SI``)
+   * - Hold at SS / TT, at-speed modes
+     - +19.9 / +11.1 ps
+     - +19.9 / +13.0 ps
+   * - Hold at TT, ``shift``
+     - +9.7 ps
+     - +8.5 ps
+   * - Setup in ``shift`` at SS
+     - +1,827.1 ps
+     - +1,827.3 ps
+   * - Cells, wire length
+     - 43,722, 371,127 um
+     - 43,820, 373,137 um
+
+Revision 2's sign-off (``signoff/yotei_dmap_revision2.toml``, excerpt in
+``signoff_revision2_release_run.txt``) ended ``SIGNOFF PASS
+yotei_dmap_revision2: 30 passed; not applicable: antenna, rebuilt, levels,
+record`` (``record`` wrote 17 figures). ``frozen`` passed 7 of 7 items with
+cells added 98, removed 0, resized 0, moved 0 and nets rerouted 22,484, the
+clock tree's five allowed changes noted; ``goals`` 5 of 5 (hold
++7.247 ps against +6); ``faults`` 1 of 1 (revision 1's hold planted in a
+copy fails the bench); ``equiv`` and ``rtl`` proved the layout against the
+resynthesized copy and its RTL (``scan_en`` at 0). Before it the own
+checks on revision 2's final netlist passed (reset and X, BIST of 12 macros
+in 7,123 core cycles and the stuck bit, TAP with IDCODE 0x27D3A001 and its
+two bad-input runs, scan, Vt, macros, PDL and its bad case), the records
+``final_netlist_bist_revision2.rst`` and ``final_netlist_tap_revision2.rst``
+were written from that netlist, and the hand-off read-back passed. The
+abstract is byte-identical to v1.2's; the five SDCs differ only in the
+reference register of the port budgets
+(``u_egress_buf.g_lane[2].wr_ptr[3]_reg`` for ``wr_ptr[6]_reg``), and the
+insertion delays of the timing models moved by at most 0.5 ps. After it,
+``signoff run signoff/yotei_dmap_revision2.toml --release -j 8`` on A's
+build, with its own ``--out``, ended ``SIGNOFF PASS yotei_dmap_revision2:
+31 passed; not applicable: antenna, rebuilt, levels``, ``record`` passing
+19 of 19 items against the rows that the run had written.
+
+``scripts/compare_builds.py`` on revision 2's stages of A and B (lib,
+synth, eco, final, handoff): 65 of 66 result files identical, the ECO
+database, the final GDS, netlist, SPEF and scan chains and every view
+among them (``compare_revision2.txt``). The one that differs is the
+manifest: A's names ``37e8204...-dirty``, because in A revision 2's views
+were written after the base's records of the same run had changed
+``runs/``; B's names ``37e8204``. For the same reason A's two revision 2
+records name "37e8204 with uncommitted changes". Since the next commit the
+Makefile writes both revisions' views before any record, and the records
+do not count the run's own record files as changes; that order has not yet
+run in a whole build.

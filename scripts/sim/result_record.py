@@ -33,14 +33,21 @@ def read_log(work, folder, name, netlist, bench):
     return lines[0], lines[1:]
 
 
+RUN_RECORDS = {"runs/signoff.csv", "runs/final_netlist_bist.rst", "runs/final_netlist_tap.rst",
+               "runs/final_netlist_bist_revision2.rst", "runs/final_netlist_tap_revision2.rst"}
+
+
 def checkout():
     try:
         commit = subprocess.run(["git", "rev-parse", "HEAD"], cwd=simlib.ROOT, capture_output=True, text=True,
                                 check=True).stdout.strip()
-        changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=simlib.ROOT,
-                                 capture_output=True, text=True, check=True).stdout.strip()
+        status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=simlib.ROOT,
+                                capture_output=True, text=True, check=True).stdout.splitlines()
     except (OSError, subprocess.CalledProcessError) as problem:
         raise simlib.CheckError(f"cannot read the checkout's commit: {problem}")
+    # The records that one make signoff writes (these of either revision and
+    # sign-off's figures) are not changes to the checkout that built the netlist
+    changes = [line for line in status if line[3:] not in RUN_RECORDS]
     return commit + (" with uncommitted changes" if changes else "")
 
 

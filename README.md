@@ -7,33 +7,34 @@ lane-to-lane skew, and steers the client clock synthesizer through a 32-bit
 frequency word. It is one hardened block, `yotei_dmap`, on the ASAP7 kit,
 with twelve SRAMs and a core clock of 941 ps at the slow corner.
 
-![Routed design](runs/route.png)
+![Routed design, revision 2](runs/route_revision2.png)
 
-The picture is the final database of the release run
-(`runs/release_run.rst`), drawn by `scripts/layout_picture.py`: the ingress
-column of four 64x256 macros with the west strip beside their pins, the
-middle with the decoder and lane distributor, and the four egress lane pairs
-on the east with their channels. Cells are shaded by density, pins are red.
+The picture is revision 2's final database from the recorded run of
+37e8204 (`runs/functional_eco.rst`, section The recorded clean run), drawn
+by `scripts/layout_picture.py`: the ingress column of four 64x256 macros
+with the west strip beside their pins, the middle with the decoder and
+lane distributor, and the four egress lane pairs on the east with their
+channels. Cells are shaded by density, pins are red. The base's picture is
+`runs/route.png`.
 
-**Status.** Revision 2 is the current design: the clock-recovery loop
-holds on a loss of block lock and resumes only at a frame start after every
-lane delivers again (`doc/spec.rst`, Holdover), and `ID` and IDCODE carry
-revision 2. It is made as a functional ECO on the routed layout of release
-v1.2, which stays the base: `rtl/`, `tb/`, `model/`, `test/` and the flow
-are revision 1's and rebuild v1.2 byte for byte, and revision 2's source
-changes are `eco/revision2.patch`, which make applies to a copy under
-`build/revision2/src`. The ECO (`make revision2-eco`) patches the base's
-last routed database before fill, routes the whole block again from its
-global routes, mends hold and writes revision 2's final database and
-views. Its record is `runs/functional_eco.rst`. Revision 2 is not yet signed
-off: a development build of 0b5f1ac passed all 29 technical groups of its
-sign-off (hold +7.2 ps, setup +15.6 ps at SS, 111 cells added), and the
-verdict failed only on `record`, because that run was not recorded; the
-clean, recorded run and `--release` are still to come (see "What is
-closed and what is open"). Release v1.2 (targets table below, from its
-release run of 6b9aa5a) is the signed-off design and no revision 2 release
-is tagged. The layout of revision 2 from that development build is
-`runs/route_revision2.png`.
+**Status.** Revision 2 is the current design and is signed off: the
+clock-recovery loop holds on a loss of block lock and resumes only at a
+frame start after every lane delivers again (`doc/spec.rst`, Holdover),
+and `ID` and IDCODE carry revision 2. It is made as a functional ECO on the
+routed layout of release v1.2, which stays its base: `rtl/`, `tb/`,
+`model/`, `test/` and the flow are revision 1's and rebuild v1.2 byte for
+byte, and revision 2's source changes are `eco/revision2.patch`, which make
+applies to a copy under `build/revision2/src`. The ECO (`make
+revision2-eco`) patches the base's last routed database before fill, mends
+hold, routes the whole block again from its global routes, and writes
+revision 2's final database and views. `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a clean checkout of 37e8204 ended SIGNOFF PASS
+for the base (as v1.2) and for revision 2 (30 groups, `frozen` with 98
+cells added, 0 removed, resized or moved, 22,484 nets rerouted), and
+`signoff run signoff/yotei_dmap_revision2.toml --release` passed on that
+build. A second build of 37e8204 gave the same revision 2 files (65 of 66;
+the manifest names its checkout). The figures below are from that run; its
+record is `runs/functional_eco.rst`. Revision 2 is tagged v1.3.
 
 ## What changed since v1.2 (revision 2)
 
@@ -44,10 +45,11 @@ is tagged. The layout of revision 2 from that development build is
   Revision 1 held only for BIST, so a loss of lock drove the word about
   6.2e7 off centre. `ID` reads 0x7D3A0002 and IDCODE 0x27D3A001.
 - The ECO stage is a script on the base's routed database that finds its
-  objects by name: 67 cells (5 scan registers on an ungated `clk` leaf, one
-  in each of chains 9 to 13, 45 gates and 17 buffers that take new pins
-  far from their drivers), every base cell fixed. Sign-off's `equiv`
-  and `rtl` prove it against the resynthesized copy and its RTL.
+  objects by name: 67 cells of the edit (5 scan registers on an ungated
+  `clk` leaf, one in each of chains 9 to 13, 45 gates and 17 buffers that
+  take new pins far from their drivers) and 31 hold buffers, every base
+  cell fixed. Sign-off's `equiv` and `rtl` prove it against the
+  resynthesized copy and its RTL.
 - Routing. A routed database read back into a new session holds hundreds
   of markers by the router's own checker (664 on the route stage's own
   database, whose router ended at 0), false ones at the checker's tile
@@ -58,6 +60,12 @@ is tagged. The layout of revision 2 from that development build is
   stage therefore routes the whole block again from its global routes, as
   the base's own ECO stage does, and fails on any stop of the router, a
   violation left or a net without wires.
+- Hold. The stage mends hold to 8 ps in `shift` and `tap` on the base's
+  parasitics before its whole-block route; after each route it extracts
+  and mends only under the +6 ps goal, then routes again. In the recorded
+  run the first route left one new scan link at +4.1 ps (the placement
+  estimate of its new clock leaf read the clock 4.7 ps early), so a second
+  route followed; hold ended at +7.2 ps in every mode.
 - Revision 2 has its own sign-off configuration
   (`signoff/yotei_dmap_revision2.toml`) with the same locked limits,
   `[frozen]` on ports, pins, pin order, outline, placement and clock tree
@@ -120,11 +128,49 @@ is tagged. The layout of revision 2 from that development build is
 - The hand-off manifest and the final-netlist records are written before
   sign-off's `--record`, so they name a clean checkout.
 
-## Targets
+## Targets of revision 2
+
+Figures are from revision 2's sign-off in `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a clean checkout of 37e8204 (build A of
+`runs/functional_eco.rst`, section The recorded clean run;
+`runs/signoff.csv`, rows `yotei_dmap_revision2`), and from the own checks
+that the same run made on revision 2's final netlist.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup, core clock 941 ps at SS, 5% OCV, 28 ps | met in func, capture, mbist, tap | +15.5 ps in all four at SS; +141.8 ps at TT, +177.3 ps at FF | signoff `slack` |
+| Hold, 8 ps, at SS, TT and FF | met in every mode, with a margin of at least +6 ps beyond the 8 ps (goal on `hold_slack_ns`) | +7.2 ps (7.247) at its worst, at FF in every mode; +19.9 ps at SS and +13.0 ps at TT in the four at-speed modes, +8.5 ps at TT in `shift` | signoff `slack`, `goals` |
+| Shift at 10 ns | met | setup +1,827.3 ps at SS | signoff `slack` |
+| Port registers near the mean arrival | within 47.05 ps | 34.9 ps at SS (`in_data[62]_reg`), met in every mode and corner | signoff `clocks` |
+| Clock slew at TT | at most 60 ps | 28.1 ps | signoff `clocks` |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | met | signoff `electrical` |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside the stock rules, LVS clean | signoff `routing`, `drc`, `lvs` |
+| Frozen layout | ports, pins, pin order, outline, placement and clock tree of v1.2 kept; the five new registers excepted | kept; 98 cells added, 0 removed, 0 resized, 0 moved; 22,484 nets rerouted | signoff `frozen` |
+| ECO budget | `cells_added` at most 300, `nets_rerouted` at most 45,000 (whole-block route, design review E2) | 98, 22,484 | signoff `goals` |
+| Equivalence, final against the resynthesized revision 2 copy | proved | proved (scan_en = 0) | signoff `equiv` |
+| RTL against the layout's netlist | proved | 338 of 338 outputs, 7,233 of 7,233 registers, 1,420 of 1,420 macro inputs (scan_en = 0) | signoff `rtl` |
+| Revision 1's hold planted | fails the bench | fails it | signoff `faults` |
+| Bench on the netlists | passes | 24 of 24 | signoff `gatesim` |
+| Static drop | 2.4% at the workload's power | 1.65% at 25.4 mW | signoff `power`, `ir` |
+| Macro power | 9.6 mW | 9.79 mW by sign-off (the own comparison, `make check-macro-power`, ran on the base's run only) | signoff `power` |
+| Throughput in the sustained workload | 1.0 word a cycle | 1.0 (12,000 words in 12,000 cycles) | bench run `workload` |
+| Coverage | 90% lines and branches | 99.3% lines, 97.6% branches | signoff `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff `mutants` |
+| Cells | about 48,000 placed | 43,820 routed | signoff `placement` |
+| Outline, abstract | v1.2's | 137.16 x 205.74 um; LEF byte-identical to v1.2's | signoff `frozen`; `cmp` of the two LEFs |
+| SLVT share | at most 25% of cells | 0.2% (102 of 43,820) | `make revision2-check-vt` |
+| Scan | 16 chains within one flop, lockups at clock changes | 16 chains of 444 and 445 flops; every chain shifts through on the final netlist | `make revision2-check-scan` |
+| Memory BIST from the TAP pins | all 12 macros pass within 50,000 core cycles | all pass in 7,123 core cycles on the final netlist; a stuck bit fails only its macro (`runs/final_netlist_bist_revision2.rst`) | `make revision2-check-bist`, `revision2-check-bist-stuck`, `revision2-check-pdl` |
+| TAP from its pins | IEEE 1149.1 behaviour, IDCODE 0x27D3A001 | all 7 items pass on the final netlist (`runs/final_netlist_tap_revision2.rst`) | `make revision2-check-tap` |
+| No control output unknown after reset | none | none on the final netlist | `make revision2-check-xprop` |
+
+## Targets of v1.2 (the base)
 
 Figures are from the sign-off in the release run, `make signoff THREADS=8
 SIGNOFF_ARGS=--record` of 6b9aa5a (`runs/release_run.rst`,
-`runs/signoff.csv`), unless the run column names another.
+`runs/signoff.csv`), unless the run column names another. The clean run of
+37e8204 rebuilt the same base files (91 of 92, all but the hand-off
+manifest) and its base sign-off passed with the same figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -156,33 +202,41 @@ SIGNOFF_ARGS=--record` of 6b9aa5a (`runs/release_run.rst`,
 
 ## What is closed and what is open
 
+Figures in this section come from the recorded run of 37e8204 unless a run
+is named.
+
 Closed: the specification (`doc/`), the reference model and its vectors,
 the full RTL at `DECODE_WIDTH` 2, the testbench and the function checks of
 sign-off, the flow from synthesis through scan, clock tree, hold repair,
 routing, the ECO and the threshold swap to filler, GDS and extraction, the
 hand-off views with their read-back check, and the project's own checks.
 Revision 1, release v1.2, is signed off and rebuilds byte for byte; its
-records (`runs/release_run.rst`, `runs/final_netlist_bist.rst`,
-`runs/final_netlist_tap.rst`) stand. For revision 2 the specification, the
-patch, its bench (with the three new runs and the fault), the ECO stage and
-its sign-off configuration are in place. Its function checks pass in CI,
-and its ECO proves equal to the resynthesized copy and to its RTL, keeps
-every frozen item, and times hold to at least +8.1 ps in every mode in a
-development run (`runs/functional_eco.rst`).
+release record (`runs/release_run.rst`) stands. Revision 2 (the
+specification's holdover, the patch, its bench with the three new runs and
+the fault, the ECO stage and its sign-off configuration) is signed off in
+a clean `make signoff` and passes `--release`; a second build gave the
+same files. CI runs the function checks of both revisions, as two lanes
+beside the flow through placement.
 
 Open:
 
-- Revision 2 is not signed off. Its clean build of 391ad28 (two
-  checkouts, identical revision 2 files) ends SIGNOFF FAIL in three groups
-  (`runs/functional_eco.rst`, section The clean run;
-  `runs/signoff_revision2_clean_run.txt`): `electrical` (slew up to
-  0.470 ns against 0.32 at a patch gate's input net, which the ECO does
-  not buffer), and `routing` and `drc` (corner-to-corner and end-of-line
-  spacing between rerouted nets and held ones, which the router does not
-  judge against held special wires). 26 groups pass, `frozen`, `equiv`,
-  `rtl`, `lvs`, `slack` (+8.1 ps setup at SS), `goals` (hold +7.7 ps) and
-  `faults` among them. `--release` and a clean `make signoff` with both
-  revisions were not run. Release v1.2 stays the signed-off design.
+- Revision 2's hand-off manifest and its two final-netlist records from the
+  recorded run name "37e8204-dirty" and "37e8204 with uncommitted
+  changes": the base's records of the same run had changed `runs/` before
+  revision 2's views and records were written. Build B's manifest names
+  37e8204, and every other file is equal. Since the commit after that run,
+  `make signoff` writes both revisions' views before any record, and the
+  records do not count the run's own record files as changes; that order
+  has not yet run in a whole build.
+- The ECO still routes the whole block twice. Before its first route the
+  stage times the new registers' clock leaf on a placement estimate that
+  carries half the routed load and no wire delay to the new sink, so the
+  scan link into `u_clock_recovery.holdover_reg` read at least 8 ps there
+  and +4.1 ps after the route, under the goal, and a second whole-block
+  route (about 100 minutes at 8 threads) followed (`runs/functional_eco.rst`,
+  section The placement estimate of the new clock leaf). Mending those
+  links to a larger margin before the route, or timing their leaves with
+  the base's extraction, is not yet tried. The stage took 13,488 s.
 - Routing of the ECO (history; `runs/functional_eco.rst`, sections from After the
   clean run on). A route of only the changed nets against held wires ends
   at 0 router violations but leaves corner and end-of-line spacing faults
@@ -194,24 +248,13 @@ Open:
   stopped on DRT-1231 at `u_decoder.payload_lower[327]_reg/SE`, an
   untouched scan enable far from the patch, with the stored pin access
   cleared. So that stop is not the stale pin access, and its cause is
-  still not found. Since 68b7123 the edit routes the whole block again
-  (6,306 s, 0 router violations), and the `nets_rerouted` goal is 45,000
-  with that reason (the review's finding E2); `cells_added` is budgeted at
-  300. Sign-off of that route is not yet run.
-- Hold of the ECO (`runs/functional_eco.rst`, section Hold before the
-  whole-block route). The stage mends hold before its whole-block route on
-  the base's parasitics and, after each route, only where an endpoint lies
-  under +6 ps. In the development run of 0b5f1ac a new scan link read
-  +4.2 ps after the first route, which cost a second whole-block route
-  (the stage took 15,146 s); the run then converged (hold +7.4 ps in every
-  mode, no slew, capacitance or fanout violation) and its sign-off passed
-  every technical group. Since 7dbf34b the nets without wires are estimated
-  from placement in those sessions; whether that spares the second route
-  is not yet measured. Not yet run: the clean `make signoff THREADS=8
-  SIGNOFF_ARGS=--record` with both revisions, `--release` on revision 2, a
-  second build compared. A clean build of the base alone takes about 5 h
-  and the ECO stage 2 to 4 h on this machine, so the clean run spans more
-  than one working session.
+  still not found. The stage routes the whole block again, and the
+  `nets_rerouted` goal is 45,000 with that reason (the review's finding
+  E2); the recorded run rerouted 22,484.
+- A clean build of the base alone takes about 5 h and `make signoff` with
+  both revisions on a built base about 5 h more, so a whole clean run spans
+  more than one working session; the recorded run reused a base built in
+  the same checkout at 98163c2 from the same inputs.
 - Repeatable builds are shown with one OpenROAD, Yosys and KLayout, at 8
   threads: pairs of clean builds on one machine, and one clean rebuild of
   the base on a newly booted machine of the same kind, whose result files
@@ -295,8 +338,9 @@ when the contents of its inputs change. `build/` holds every result and is
 rebuilt from the committed files. `make check-rtl-equiv` and its bad case,
 which take about an hour each, run apart from it.
 
-Revision 2 builds on top of that: `make revision2-signoff` (which `make
-signoff` also runs after the base's sign-off) applies `eco/revision2.patch`
+Revision 2 builds on top of that: `make revision2-signoff` (whose views
+`make signoff` builds right after the base's, and whose checks and
+sign-off it runs after the base's sign-off) applies `eco/revision2.patch`
 to a copy of the sources (`make revision2-source`), synthesizes the copy
 (`make revision2-synth`, the netlist that `equiv` compares with), runs the
 ECO on the base's `vt_swap` database (`make revision2-eco`), then
