@@ -308,8 +308,9 @@ BIST from the TAP pins, the PDL replay, scan shift, assertions, and the
 bad-input case of each). It ends with a line `N passed, N failed`.
 The function checks and the flow run as two lanes side by side
 (`CI_JOBS`, 6 by default, jobs for sign-off's runs and 8 threads for
-OpenROAD); a fresh clone of 8e9cd11, run with an empty `HOME` beside two
-8-thread builds, passed 18 of 18 steps in 18 min 41 s.
+OpenROAD); a fresh clone of 567f968, run with an empty `HOME` on an
+otherwise idle machine, passed 18 of 18 steps in 14 min 55 s (8e9cd11
+beside two 8-thread builds: 18 min 41 s).
 
 The whole flow and sign-off run with
 
