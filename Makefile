@@ -138,17 +138,15 @@ handoff: final
 	  --outputs $(HANDOFF_VIEWS) -- env HANDOFF_SOURCE=$(BUILD_DIR)/final HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(OPENROAD) flow/handoff.tcl
 
-# The hand-off views of both revisions and the own checks on the final
-# netlist, then sign-off, then the own checks on the figures of that run,
-# then revision 2's checks and sign-off. Every step runs, and the target
-# fails if any of them does. SIGNOFF_ARGS=--record writes the run's figures
-# to runs/signoff.csv; both hand-off manifests are written before any record
-# of the run, so that they name the checkout as it was, not a dirty one.
+# The hand-off views and the own checks on the final netlist, then
+# sign-off, then the own checks on the figures of that run. Every step runs,
+# and the target fails if any of them does. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv. The hand-off manifest is written before
+# any record of the run, so that it names the checkout as it was.
 SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) revision2-handoff || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	$(MAKE) checks NETLIST=$(BUILD_DIR)/final/$(DESIGN).v || status=1; \
 	$(MAKE) check-scan NETLIST=$(BUILD_DIR)/final/$(DESIGN).v \
@@ -159,95 +157,7 @@ signoff: final
 	  RECORD_RUN="make signoff on $$(git rev-parse --short HEAD)" || status=1; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-bench-figures check-macro-power || status=1; \
-	$(MAKE) revision2-signoff || status=1; \
 	exit $$status
-
-# Revision 2 after the base: its hand-off views, the own checks on its final
-# netlist against its own sources, the records of that netlist, and its
-# sign-off, which writes its figures to runs/signoff_revision2.csv with
-# SIGNOFF_ARGS=--record
-REV2_NETLIST = $(REV2_BUILD)/final/$(DESIGN).v
-
-revision2-signoff: revision2-handoff
-	status=0; \
-	$(MAKE) check-handoff HANDOFF_DIR=$(REV2_HANDOFF) || status=1; \
-	$(MAKE) revision2-checks NETLIST=$(REV2_NETLIST) SCAN_CHAINS=$(REV2_BUILD)/final/$(DESIGN).scan_chains || status=1; \
-	$(MAKE) revision2-record-results NETLIST=$(REV2_NETLIST) \
-	  RECORD_RUN="make signoff on $$(git rev-parse --short HEAD)" || status=1; \
-	signoff run signoff/$(DESIGN)_revision2.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_revision2 || status=1; \
-	exit $$status
-
-# Revision 2: loop holdover on loss of block lock, as a functional ECO on
-# the base's last routed database before fill. Its sources are the frozen
-# ones with eco/revision2.patch applied, in a copy under build/revision2/src,
-# and its stages write under build/revision2/yotei_dmap.
-REV2_SRC       := build/revision2/src
-REV2_BUILD     := build/revision2/yotei_dmap
-REV2_JSON      := eco/revision2.json
-REV2_ECO_ODB   := $(REV2_BUILD)/eco/$(DESIGN).odb
-REV2_FINAL_ODB := $(REV2_BUILD)/final/$(DESIGN).odb
-REV2_HANDOFF   := $(REV2_BUILD)/handoff
-REV2_OPENROAD  := BUILD_DIR=$(REV2_BUILD) $(OPENROAD)
-
-.PHONY: revision2-source revision2-synth revision2-eco revision2-final revision2-handoff revision2-signoff
-
-revision2-source:
-	rm -rf $(REV2_SRC)
-	mkdir -p $(REV2_SRC)/tests
-	cp -R rtl tb model test $(REV2_SRC)/
-	cp -R tests/netlist $(REV2_SRC)/tests/
-	patch -p1 --quiet -d $(REV2_SRC) < eco/revision2.patch
-
-# The resynthesized copy is what sign-off's equiv compares the ECO with
-revision2-synth: revision2-source
-	$(MAKE) synth BUILD_DIR=$(REV2_BUILD) DESIGN_JSON=$(REV2_JSON)
-
-# The logic patch with its placement, clock and scan (flow/revision2.tcl),
-# then hold mended in shift and in tap on the base's parasitics, and the
-# whole block routed again from its global routes in the tap session. Then
-# rounds of extraction and hold (the same two sessions), each of which mends
-# only where an endpoint lies under the hold goal and then routes the whole
-# block again, until a round adds nothing, at most three; then every mode is
-# timed on the last extraction (flow/revision2_hold.tcl).
-REV2_BASE_SPEF := $(BUILD_DIR)/vt_swap/eco.spef
-REV2_ECO_INPUTS := $(VT_ODB) $(REV2_BASE_SPEF) $(BUILD_DIR)/vt_swap/$(DESIGN).scan_chains $(BUILD_DIR)/synth/yosys.log \
-  flow/revision2.tcl flow/revision2_hold.tcl flow/spef_subset.py flow/yotei_dmap/revision2.tcl \
-  flow/extract.tcl flow/yotei_dmap/eco.tcl $(CLOSING_INPUTS)
-
-revision2-eco: vt_swap revision2-synth
-	$(STAGE) $(REV2_BUILD)/eco --inputs $(REV2_ECO_INPUTS) \
-	  --outputs $(REV2_ECO_ODB) $(REV2_BUILD)/eco/$(DESIGN).scan_chains -- sh -c \
-	  'rm -f $(REV2_BUILD)/eco/*.rpt $(REV2_BUILD)/eco/*.added && \
-	   hold() { MODE=$$1 ECO_SOURCE=$$2 ECO_ROUTE=$$3 ECO_SPEF=$$4 $(REV2_OPENROAD) flow/revision2_hold.tcl; } && \
-	   DATABASE=$(VT_ODB) $(REV2_OPENROAD) flow/revision2.tcl || exit 1; \
-	   hold shift edit later $(REV2_BASE_SPEF) && hold tap edit block $(REV2_BASE_SPEF) || exit 1; \
-	   for round in 1 2 3 4; do \
-	     spef=$(REV2_BUILD)/eco/round$$round.spef; \
-	     EXTRACT_SOURCE=eco EXTRACT_SPEF=$$spef $(REV2_OPENROAD) flow/extract.tcl || exit 1; \
-	     [ $$round = 4 ] && break; \
-	     hold shift round later $$spef && hold tap round block $$spef || exit 1; \
-	     [ $$(( $$(cat $(REV2_BUILD)/eco/hold_shift.added) + $$(cat $(REV2_BUILD)/eco/hold_tap.added) )) = 0 ] && break; \
-	   done; \
-	   for mode in func shift capture mbist tap; do \
-	     MODE=$$mode ECO_ROUTE=0 ECO_SPEF=$$spef $(REV2_OPENROAD) flow/revision2_hold.tcl || exit 1; \
-	   done'
-
-revision2-final: revision2-eco
-	$(STAGE) $(REV2_BUILD)/final --inputs $(REV2_ECO_ODB) flow/revision2_final.tcl flow/final.tcl flow/stream.py \
-	  $(CLOSING_INPUTS) --outputs $(REV2_FINAL_ODB) $(REV2_BUILD)/final/$(DESIGN).gds $(REV2_BUILD)/final/$(DESIGN).v \
-	  $(REV2_BUILD)/final/$(DESIGN).scan_chains -- env BUILD_DIR=$(REV2_BUILD) $(OPENROAD) flow/revision2_final.tcl
-
-# The same views as the base's hand-off, with revision 2's ICL and PDL in
-# place of the frozen ones that flow/handoff.tcl copies from test/
-REV2_HANDOFF_FROM := $(addprefix $(REV2_BUILD)/final/$(DESIGN).,odb spef gds v scan_chains)
-
-revision2-handoff: revision2-final
-	$(STAGE) $(REV2_HANDOFF) --inputs $(REV2_HANDOFF_FROM) flow/handoff.tcl $(REV2_SRC)/test/yotei_dmap.icl \
-	  $(REV2_SRC)/test/mbist.pdl $(CLOSING_INPUTS) --outputs $(subst $(HANDOFF_DIR),$(REV2_HANDOFF),$(HANDOFF_VIEWS)) -- sh -c \
-	  'HANDOFF_SOURCE=$(REV2_BUILD)/final HANDOFF_DIR=$(REV2_HANDOFF) $(REV2_OPENROAD) flow/handoff.tcl && \
-	   cp $(REV2_SRC)/test/yotei_dmap.icl $(REV2_SRC)/test/mbist.pdl $(REV2_HANDOFF)/ && \
-	   sed -i -E "/^(yotei_dmap.icl|mbist.pdl) /s#checkout, copied from test/ (.*)\| checkout \|#patched copy, $(REV2_SRC)/test/\1| eco/revision2.patch |#" \
-	     $(REV2_HANDOFF)/MANIFEST'
 
 # Project checks on the placed database
 # (utilization on the globally placed one, and the routed figure printed

@@ -77,7 +77,10 @@
       "+test=lock",
       "+test=resets",
       "+test=apb",
-      "+test=bist"
+      "+test=bist",
+      "+test=holdover",
+      "+test=relock",
+      "+test=bist_holdover"
     ]
   },
   "spec": "doc/spec.rst",

@@ -83,6 +83,12 @@ if {[info exists ::env(HANDOFF_MODE)]} {
   set copies "([join $macro_masters |])_FF/"
   set input [open $sdc_file.full]
   set output [open $sdc_file w]
+
+  # write_sdc drops the reason of the reset bound, which the tester must keep
+  if {$mode eq "capture"} {
+    puts $output "# rst_n and presetn stay constant from the last shift cycle through the capture pulse,"
+    puts $output "# so they are bounded by one core period and have no hold check."
+  }
   while {[gets $input line] >= 0} {
     if {![regexp $copies $line]} {
       puts $output $line

@@ -199,6 +199,61 @@ def test_clock_recovery_settles():
               % (ppm, mean_error, offset, max(words) - min(words)))
 
 
+def frame(loop, cycles, valid=0b1111, lock_out=False, enabled=True):
+    """Cycles of lane traffic, then a frame start. Returns True for a new word."""
+    for _ in range(cycles):
+        loop.cycle(valid, False, lock_out, enabled)
+    return loop.cycle(0, True, lock_out, enabled)
+
+
+def test_clock_recovery_holdover():
+    loop = ydm.ClockRecovery(nominal=40 * 256, filter_shift=0, gain_shift=8, center=1 << 20)
+
+    # After reset, lock out and then three lanes only
+    assert loop.holdover
+    assert not frame(loop, 10, lock_out=True)
+    assert not frame(loop, 10, valid=0b0111)
+    assert loop.holdover and loop.freq_word == 0
+
+    # The lane that completes the set in a frame start cycle counts from the next
+    loop.cycle(0b1000, True)
+    assert loop.holdover
+
+    # A stale phase restarts at the resume point
+    loop.phase = 77
+    assert not frame(loop, 3, valid=0)
+    assert not loop.holdover and loop.phase == 0 and loop.frame_error == 0
+
+    # The frame that began at the resume point is the first one taken
+    assert frame(loop, 12)
+    assert loop.frame_error == (48 - 40) * 256 and loop.freq_word == (1 << 20) + 8 * 256
+
+    # Lock lost and regained within one frame, after the lanes had delivered
+    for _ in range(5):
+        loop.cycle(0b1111, False)
+    loop.cycle(0b1111, False, lock_out=True)
+    assert loop.holdover and loop.delivered == 0
+    assert not frame(loop, 4)
+    assert not loop.holdover
+    loop.cycle(0b1111, False, lock_out=True)
+    assert not frame(loop, 6, valid=0b1011)
+    assert loop.holdover and loop.freq_word == (1 << 20) + 8 * 256
+
+    # Disabled at the resume point: holdover ends, the phase keeps 0 until enabled
+    loop.cycle(0b0100, False, enabled=False)
+    assert not frame(loop, 2, enabled=False)
+    assert not loop.holdover and loop.phase == 0
+    assert not frame(loop, 8, enabled=False)
+    for _ in range(5):
+        loop.cycle(0b1111, False, enabled=False)
+    assert frame(loop, 9)
+    assert loop.frame_error == (36 - 40) * 256 and loop.freq_word == (1 << 20) - 4 * 256
+
+
+def test_run_loop_skips_first_frame():
+    loop, history = ydm.run_loop(0, frames=5, gain_shift=8)
+    assert len(history) == 4
+
 def read_hex(path):
     lines = path.read_text().splitlines()
     return [int(line, 16) for line in lines if line and not line.startswith("//")]
@@ -206,7 +261,12 @@ def read_hex(path):
 
 def test_cases_replay():
     """Every generated case, replayed from its rx.hex alone."""
+    # A patched copy of the sources keeps no vectors, so it is run from the
+    # project root and takes them from there
     cases = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+    if not cases.is_dir():
+        cases = pathlib.Path("tests") / "cases"
+    assert cases.is_dir(), "no tests/cases beside the model or in the working directory"
     folders = sorted(folder for folder in cases.iterdir() if (folder / "rx.hex").exists())
     assert folders, "no generated cases under tests/cases"
     for folder in folders:

@@ -453,7 +453,16 @@ def signed_limits(width):
     return -(1 << (width - 1)), (1 << (width - 1)) - 1
 
 
+ALL_LANES = (1 << LANES) - 1
+
+
 class ClockRecovery:
+    """Loop of revision 2, one core cycle per call.
+
+    The filter and the word are updated in the frame start cycle itself,
+    while the block takes them 2 and 4 cycles later. The testbench models
+    those steps and the steps that a hold drops.
+    """
 
     def __init__(self, nominal=NOMINAL_RESET, filter_shift=4, gain_shift=0, center=1 << 31):
         self.nominal = nominal
@@ -464,8 +473,29 @@ class ClockRecovery:
         self.filter = 0
         self.frame_error = 0
         self.freq_word = 0
+        self.holdover = True
+        self.delivered = 0
 
-    def cycle(self, count, frame_start):
+    def cycle(self, valid, frame_start, lock_out=False, enabled=True):
+        """valid holds the four tx_lane_valid bits. Returns True for a new word."""
+        if lock_out:
+            self.holdover = True
+            self.delivered = 0
+            return False
+
+        # Resume point
+        if self.holdover:
+            if frame_start and self.delivered == ALL_LANES:
+                self.holdover = False
+                self.phase = 0
+            else:
+                self.delivered |= valid
+            return False
+
+        if not enabled:
+            return False
+
+        count = bin(valid & ALL_LANES).count("1")
         total = self.phase + count * 256 - (self.nominal if frame_start else 0)
         total = saturate(total, *signed_limits(24))
         if not frame_start:
@@ -493,16 +523,20 @@ def frame_counts(frames, ppm, blocks_per_frame=NOMINAL_RESET / 256, phase=0.5):
 
 
 def run_loop(ppm, frames=400, **settings):
-    """Frame-level run: a frame's blocks land in one cycle, then frame_start."""
+    """Frame-level run: a frame's blocks land in one cycle, then frame_start.
+
+    The first frame start ends the holdover after reset, so the history has
+    one entry less than there are frames.
+    """
     loop = ClockRecovery(**settings)
     history = []
     for count in frame_counts(frames, ppm):
         while count > 0:
             step = min(count, LANES)
-            loop.cycle(step, False)
+            loop.cycle((1 << step) - 1, False)
             count -= step
-        loop.cycle(0, True)
-        history.append((loop.frame_error, loop.filter, loop.freq_word))
+        if loop.cycle(0, True):
+            history.append((loop.frame_error, loop.filter, loop.freq_word))
     return loop, history
 
 

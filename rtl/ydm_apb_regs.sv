@@ -43,7 +43,7 @@ module ydm_apb_regs (
 
   localparam int COUNTERS = 9;
 
-  localparam logic [31:0] ID_VALUE          = 32'h7D3A_0001;
+  localparam logic [31:0] ID_VALUE          = 32'h7D3A_0002;
   localparam logic [23:0] NOMINAL_RESET     = 24'h0768DD;
   localparam logic [3:0]  FILTER_RESET      = 4'd4;
   localparam logic [3:0]  GAIN_RESET        = 4'd0;
@@ -482,8 +482,15 @@ module ydm_apb_regs (
   logic [COUNTERS-1:0] event_q;
   logic [COUNTERS-1:0] clear_q;
 
+  // A pulse of rst_n between two clk edges resets the core for two cycles
+  // only, and the datapath one cycle later. Clearing the event stage with
+  // the counters keeps a block decoded before the reset out of them.
   always_ff @(posedge clk) begin
-    event_q <= {ev_parity_err, ev_frame, ev_decode_err, ev_lock_loss, ev_hdr_err, ev_block};
+    if (!core_rst_n) begin
+      event_q <= '0;
+    end else begin
+      event_q <= {ev_parity_err, ev_frame, ev_decode_err, ev_lock_loss, ev_hdr_err, ev_block};
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -4,13 +4,16 @@
 // hands the remainder over as the frame error before restarting at 0. The
 // frame error then passes a first-order filter and a gain shift into the
 // frequency word in four register steps, two for the filter and two for the
-// word. Everything stops while the loop is disabled or memory BIST holds the
-// datapath.
+// word. Everything stops while the loop is disabled or held. The loop is held
+// from the cycle in which block lock falls or memory BIST starts, and it
+// leaves holdover at the first frame start after every lane has delivered a
+// block again, so that its first frame error is a whole frame of traffic.
 module ydm_clock_recovery (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        hold,
+  input  logic        block_lock,
 
   input  logic        cfg_loop_enable,
   input  logic [23:0] cfg_nominal,
@@ -30,10 +33,38 @@ module ydm_clock_recovery (
   localparam logic signed [23:0] PHASE_MAX = 24'sh7fffff;
   localparam logic signed [23:0] PHASE_MIN = -24'sh800000;
 
+  // Holdover
+  // delivered collects the lanes that presented a block since lock returned.
+  // Both registers sit on the free-running clock, because the gated clocks
+  // below stop exactly while they must count.
+  logic       lock_out;
+  logic       holdover;
+  logic [3:0] delivered;
+  logic       resume;
+
+  assign lock_out = hold | ~block_lock;
+  assign resume   = holdover & ~lock_out & frame_start & (&delivered);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holdover <= 1'b1;
+    end else begin
+      holdover <= lock_out | (holdover & ~resume);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delivered <= '0;
+    end else begin
+      delivered <= lock_out ? 4'b0000 : (delivered | lane_valid);
+    end
+  end
+
   logic running;
   logic frame_taken;
 
-  assign running     = cfg_loop_enable & ~hold;
+  assign running     = cfg_loop_enable & ~lock_out & ~holdover;
   assign frame_taken = running & frame_start;
 
   // Blocks delivered this cycle
@@ -82,9 +113,10 @@ module ydm_clock_recovery (
     end
   end
 
+  // The resume cycle restarts phase at 0 without taking a frame error
   ydm_clock_gate u_phase_gate (
     .clk         (clk),
-    .enable      (running | ~rst_n),
+    .enable      (running | resume | ~rst_n),
     .test_enable (scan_en),
     .gclk        (phase_clk)
   );
@@ -301,6 +333,12 @@ module ydm_clock_recovery (
 
   a_phase_step: assert property (@(posedge clk) disable iff (!rst_n)
     !$past(running) || $past(frame_start) || (phase == saturate_phase($past(reference_sum))));
+
+  a_resume_restart: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(resume) || (phase == '0 && frame_error == $past(frame_error)));
+
+  a_holdover_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+    !(holdover || lock_out) || !(difference_step || filter_step || scale_step || freq_step));
 
   a_phase_restart: assert property (@(posedge clk) disable iff (!rst_n)
     !$past(frame_taken) || (phase == '0 && frame_error == saturate_phase($past(reference_sum))));

@@ -344,8 +344,10 @@ module ydm_lane_dist #(
   // Latency share
   // The first block of a group never waits, so it reaches the egress buffer
   // on its own lane two edges after the group is taken. Only the second of
-  // two blocks for one lane takes a third edge.
+  // two blocks for one lane takes a third edge. A reset at either of the two
+  // edges drops the group instead.
   a_two_cycles: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(in_valid, 2) |-> lane_wr_en[$past(s1_lane[0])] && !$past(hold_valid[s1_lane[0]]));
+    $past(in_valid, 2) && $past(rst_n, 2) && $past(rst_n, 1)
+      |-> lane_wr_en[$past(s1_lane[0])] && !$past(hold_valid[s1_lane[0]]));
 
 endmodule

@@ -40,7 +40,7 @@ module ydm_tap (
   localparam logic [3:0]  IR_IDCODE       = 4'b0010;
   localparam logic [3:0]  IR_IJTAG_ACCESS = 4'b1000;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0001;
-  localparam logic [31:0] IDCODE          = {4'h1, 16'h7D3A, 11'h000, 1'b1};
+  localparam logic [31:0] IDCODE          = {4'h2, 16'h7D3A, 11'h000, 1'b1};
 
   tap_state_t  state;
   tap_state_t  state_next;

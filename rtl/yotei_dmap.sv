@@ -265,6 +265,7 @@ module yotei_dmap #(
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .hold             (bist_active),
+    .block_lock       (block_lock),
     .cfg_loop_enable  (cfg_loop_enable),
     .cfg_nominal      (cfg_nominal),
     .cfg_filter_shift (cfg_filter_shift),

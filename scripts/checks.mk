@@ -48,12 +48,12 @@ check-pdl-bad: $(CHECK_CELLS)
 
 # TAP and IJTAG network from the TAP pins, against the ICL
 check-tap: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/tap_check.py $(CHECK_ON) --work $(CHECK_WORK)/tap
+	$(PYTHON) scripts/sim/tap_check.py $(CHECK_ON) --revision 2 --work $(CHECK_WORK)/tap
 
 # Passes only when an IDCODE expected with a wrong manufacturer bit fails the
 # IDCODE read and both resets, and nothing else
 check-tap-bad: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/tap_check.py $(CHECK_ON) --idcode 17D3A003 \
+	$(PYTHON) scripts/sim/tap_check.py $(CHECK_ON) --revision 2 --idcode 27D3A003 \
 	  --expect-fail idcode,tms_reset,trst_reset --work $(CHECK_WORK)/tap-bad
 
 # Scan shift, on a stitched netlist only
@@ -132,77 +132,3 @@ check-rtl-equiv-bad:
 	! NETLIST=$(CHECKS_DIR)/rtl_equiv_bad/yotei_dmap.v OUT_DIR=$(CHECKS_DIR)/rtl_equiv_bad $(RTL_EQUIV) \
 	  -l $(CHECKS_DIR)/rtl_equiv_bad/yosys.log
 	grep "Unproven.*cfg_freq_center\[0\]" $(CHECKS_DIR)/rtl_equiv_bad/status.rpt
-
-# Revision 2 takes its benches, ICL and PDL from its patched copy and its RTL
-# files from its own design description, and runs under build/checks/revision2
-REVISION2_SOURCE ?= build/revision2/src
-REVISION2_DESIGN ?= eco/revision2.json
-REVISION2_WORK   := $(CHECKS_DIR)/revision2/$(if $(NETLIST),$(notdir $(patsubst %/,%,$(dir $(NETLIST)))),rtl)
-REVISION2_FROM   := --source $(REVISION2_SOURCE) --design $(REVISION2_DESIGN)
-REVISION2_ON     := $(CHECK_ON) $(REVISION2_FROM)
-
-# The base's chain file does not fit revision 2, so unless SCAN_CHAINS is
-# given the chain file beside NETLIST is taken
-REVISION2_CHAINS := $(if $(filter file,$(origin SCAN_CHAINS)),$(patsubst %.v,%.scan_chains,$(NETLIST)),$(SCAN_CHAINS))
-
-.PHONY: revision2-checks revision2-check-xprop revision2-check-xprop-bad revision2-check-bist \
-  revision2-check-bist-stuck revision2-check-tap revision2-check-tap-bad revision2-check-tap-revision1 \
-  revision2-check-vt revision2-check-macros revision2-check-scan revision2-check-pdl revision2-check-pdl-bad \
-  revision2-record-results
-
-revision2-checks: revision2-check-xprop revision2-check-xprop-bad revision2-check-bist revision2-check-bist-stuck \
-  revision2-check-tap revision2-check-tap-bad revision2-check-tap-revision1 revision2-check-vt revision2-check-macros \
-  revision2-check-scan revision2-check-pdl revision2-check-pdl-bad
-
-revision2-check-xprop: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/xprop_check.py $(REVISION2_ON) --work $(REVISION2_WORK)/xprop
-
-revision2-check-xprop-bad: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/xprop_check.py $(REVISION2_FROM) --plant --work $(CHECKS_DIR)/revision2/rtl/xprop-bad
-
-revision2-check-bist: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/bist_check.py $(REVISION2_ON) --work $(REVISION2_WORK)/bist
-
-revision2-check-bist-stuck: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/bist_check.py $(REVISION2_ON) --stuck $(STUCK_BIT) --work $(REVISION2_WORK)/bist-stuck
-
-revision2-check-tap: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/tap_check.py $(REVISION2_ON) --revision 2 --work $(REVISION2_WORK)/tap
-
-revision2-check-tap-bad: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/tap_check.py $(REVISION2_ON) --revision 2 --idcode 27D3A003 \
-	  --expect-fail idcode,tms_reset,trst_reset --work $(REVISION2_WORK)/tap-bad
-
-# Passes only when revision 1's ICL, with IDCODE 0x17D3A001, fails the IDCODE
-# read and both resets, and nothing else
-revision2-check-tap-revision1: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/tap_check.py $(REVISION2_ON) --revision 1 --icl $(CURDIR)/test/yotei_dmap.icl \
-	  --expect-fail idcode,tms_reset,trst_reset --work $(REVISION2_WORK)/tap-revision1
-
-revision2-check-vt: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/cell_census.py vt $(REVISION2_ON) --work $(REVISION2_WORK)/census-vt
-
-revision2-check-macros: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/cell_census.py macros $(REVISION2_ON) --work $(REVISION2_WORK)/census-macros
-
-revision2-check-scan: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/scan_check.py $(REVISION2_FROM) --netlist "$(NETLIST)" --chains "$(REVISION2_CHAINS)" \
-	  --work $(REVISION2_WORK)/scan
-
-revision2-check-pdl: $(CHECK_CELLS)
-	$(PYTHON) scripts/sim/pdl_check.py $(REVISION2_ON) --work $(REVISION2_WORK)/pdl
-
-# The failing program is revision 2's own with egress FAIL bit 5 expected set,
-# written under the run folder because the patch carries no test cases
-revision2-check-pdl-bad: $(CHECK_CELLS)
-	mkdir -p $(REVISION2_WORK)/pdl-bad
-	sed "s/^iRead egress_tdr.FAIL  8'h00$$/iRead egress_tdr.FAIL  8'h20/" $(REVISION2_SOURCE)/test/mbist.pdl \
-	  > $(REVISION2_WORK)/pdl-bad/mbist.pdl
-	! cmp -s $(REVISION2_SOURCE)/test/mbist.pdl $(REVISION2_WORK)/pdl-bad/mbist.pdl
-	$(PYTHON) scripts/sim/pdl_check.py $(REVISION2_ON) --pdl $(abspath $(REVISION2_WORK)/pdl-bad/mbist.pdl) \
-	  --expect-mismatch "egress_tdr.FAIL[5]" --work $(REVISION2_WORK)/pdl-bad
-
-# Records under their own names, so that revision 1's stay as they are
-revision2-record-results:
-	$(PYTHON) scripts/sim/result_record.py $(REVISION2_FROM) --revision 2 --netlist "$(NETLIST)" \
-	  --work $(REVISION2_WORK) --run "$(RECORD_RUN)" $(if $(EARLIER_RUN),--earlier)

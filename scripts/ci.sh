@@ -35,13 +35,7 @@ step() {
 function_lane() {
   step model python3 model/test_model.py
   step function signoff run signoff/yotei_dmap.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
-  step revision2-source make revision2-source
-  step revision2-model python3 build/revision2/src/model/test_model.py
-  step revision2-function signoff run signoff/yotei_dmap_revision2.toml --only lock,design,bench,coverage,mutants \
-    --out build/ci/revision2_function -j "$jobs"
   step checks-rtl make checks
-  step revision2-checks-rtl make revision2-check-xprop revision2-check-xprop-bad revision2-check-bist \
-    revision2-check-tap revision2-check-tap-revision1 revision2-check-pdl
   step pdl make check-pdl
   step pdl-bad make check-pdl-bad
   step macro-power-bad make check-macro-power-bad
@@ -73,10 +67,10 @@ for file in "$results"/*; do
   fi
 done
 failed=${#failures[@]}
-# 18 steps in all: a lane that died early leaves steps without a result
-if [ $((passed + failed)) -ne 18 ]; then
-  echo "ci: $((passed + failed)) of 18 steps left a result"
-  failed=$((failed + 18 - passed - failed))
+# 14 steps in all: a lane that died early leaves steps without a result
+if [ $((passed + failed)) -ne 14 ]; then
+  echo "ci: $((passed + failed)) of 14 steps left a result"
+  failed=$((failed + 14 - passed - failed))
 fi
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

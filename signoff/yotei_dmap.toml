@@ -21,3 +21,15 @@ gds = "build/yotei_dmap/final/yotei_dmap.gds"
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
+
+# The loop of the first revision, held only while memory BIST runs, must
+# fail the bench
+[[fault]]
+patch = "tests/faults/revision1_hold.patch"
+fails = "bench"
+
+# The counters' event stage without its reset must fail the bench, through
+# the short rst_n pulses of the short_reset run
+[[fault]]
+patch = "tests/faults/event_stage_without_reset.patch"
+fails = "bench"

@@ -93,7 +93,7 @@ localparam logic [11:0] REG_DECODE_ERROR_COUNT = 12'h04C;
 localparam logic [11:0] REG_FRAME_COUNT = 12'h050;
 localparam logic [11:0] REG_PARITY_ERROR_COUNT0 = 12'h054;
 
-localparam logic [31:0] ID_VALUE = 32'h7D3A0001;
+localparam logic [31:0] ID_VALUE = 32'h7D3A0002;
 localparam logic [31:0] NOMINAL_RESET = 32'h000768DD;
 localparam logic [31:0] LOOP_RESET = 32'h00000004;
 localparam logic [31:0] FREQ_CENTER_RESET = 32'h80000000;

@@ -14,6 +14,7 @@ logic [7:0]  lane_bip [4] = '{8'h0, 8'h0, 8'h0, 8'h0};
 logic [65:0] lane_before [4] = '{66'h0, 66'h0, 66'h0, 66'h0};
 bit          lane_hold_checks_on = 1'b0;
 int          lane_markers = 0;
+int          lane_first_after [4] = '{-1, -1, -1, -1};
 
 // Alignment marker octets M0, M1 and M2 of each lane
 localparam logic [23:0] MARKER_CODE [4] = '{24'h90_76_47, 24'hf0_c4_e6, 24'hc5_65_9b, 24'ha2_79_3d};
@@ -75,6 +76,13 @@ task automatic lanes_load(string case_name);
   lanes_restart();
 endtask
 
+// First block of each lane from now on, whether lane checks run or not
+function automatic void lanes_mark();
+  for (int lane = 0; lane < 4; lane++) begin
+    lane_first_after[lane] = -1;
+  end
+endfunction
+
 function automatic void lanes_restart();
   for (int lane = 0; lane < 4; lane++) begin
     lane_seen[lane] = 0;
@@ -100,6 +108,11 @@ function automatic void lanes_sample();
 
   if (tx_lane_valid != 4'b0000) begin
     lane_last_any_cycle = cycle;
+  end
+  for (int lane = 0; lane < 4; lane++) begin
+    if (tx_lane_valid[lane] && lane_first_after[lane] < 0) begin
+      lane_first_after[lane] = cycle;
+    end
   end
 
   for (int lane = 0; lane < 4; lane++) begin

@@ -3,7 +3,7 @@
 // We count tx_lane_valid bits and accepted rx_sof words as the loop does and
 // predict every freq_word update. The frame boundary is taken in the cycle
 // after the accept edge, when the word sits in the input register. The
-// register values must be written while the loop is disabled.
+// register values must be written while the loop is disabled or held.
 
 bit          loop_model_on = 1'b0;
 bit          loop_checks_on = 1'b0;
@@ -27,6 +27,26 @@ int          loop_top_words = 0;
 int          loop_bottom_words = 0;
 logic [31:0] freq_word_before = '0;
 
+// Holdover
+// Block lock and BIST_ACTIVE are seen only through STATUS reads, so a test
+// tells the model when lock goes out, from what it drove. The model takes
+// lock as back at the first lane block after the lanes have drained in the
+// lock-out. No block can leave between the true return of lock and that
+// block, so the delivery condition comes out the same. The start of a
+// lock-out is known only to within an APB read, so no frame may start or be
+// in flight from then until a read has shown lock out.
+bit          loop_holdover = 1'b1;
+bit          loop_lock_out = 1'b1;
+bit          loop_lock_unsure = 1'b0;
+bit          loop_return_next = 1'b1;
+int          loop_lock_loss_word = -1;
+bit [3:0]    loop_delivered = '0;
+int          loop_last_frame_cycle = -100;
+int          loop_resumes = 0;
+int          loop_resume_frame = -1;
+int          loop_resume_word = -1;
+int          loop_held_frames = 0;
+
 function automatic longint saturate(longint value, longint low, longint high);
   if (value < low) begin
     return low;
@@ -49,6 +69,42 @@ function automatic void loop_restart();
   loop_word_taken = 1'b0;
   loop_frames = 0;
   loop_updates_seen = 0;
+  loop_holdover = 1'b1;
+  loop_lock_out = 1'b1;
+  loop_lock_unsure = 1'b0;
+  loop_return_next = 1'b1;
+  loop_lock_loss_word = -1;
+  loop_delivered = '0;
+  loop_resume_frame = -1;
+  loop_resume_word = -1;
+  loop_held_frames = 0;
+endfunction
+
+// Lock goes out in this cycle, or later but before a STATUS read shows it
+function automatic void loop_lock_lost();
+  if (loop_error_taken || loop_error_waiting || loop_filter_taken || loop_filter_waiting
+      || cycle - loop_last_frame_cycle < 6) begin
+    report_error("lock goes out while a frame is in flight");
+  end
+  loop_lock_out = 1'b1;
+  loop_lock_unsure = 1'b1;
+  loop_return_next = 1'b0;
+endfunction
+
+// A STATUS read has shown lock out
+function automatic void loop_lock_confirmed();
+  loop_lock_unsure = 1'b0;
+endfunction
+
+// The lanes have drained, so the next block on any lane comes after lock
+function automatic void loop_lock_return_expected();
+  if (!loop_lock_out || loop_lock_unsure) begin
+    report_error("return of lock expected without a confirmed lock-out");
+  end
+  if (cycle - lane_last_any_cycle < 40) begin
+    report_error("return of lock expected while the lanes still send");
+  end
+  loop_return_next = 1'b1;
 endfunction
 
 // One cycle of the loop, called at the falling edge after the rising edge
@@ -58,6 +114,7 @@ function automatic void loop_sample();
   longint difference;
   longint count;
   longint sum;
+  bit     held;
 
   if (loop_checks_on) begin
     if (freq_update !== loop_word_taken) begin
@@ -70,6 +127,9 @@ function automatic void loop_sample();
     if (!freq_update && freq_word !== freq_word_before) begin
       report_error($sformatf("freq_word moved from 0x%08h to 0x%08h without freq_update", freq_word_before, freq_word));
     end
+    if (loop_holdover && (freq_update || freq_word !== freq_word_before)) begin
+      report_error($sformatf("freq_word moves to 0x%08h in holdover", freq_word));
+    end
   end
   if (freq_update) begin
     loop_updates_seen++;
@@ -78,7 +138,45 @@ function automatic void loop_sample();
   end
   freq_word_before = freq_word;
 
-  if (!loop_model_on) begin
+  // Lock-out as the test knows it
+  if (loop_lock_loss_word >= 0 && rx_words_accepted > loop_lock_loss_word) begin
+    loop_lock_loss_word = -1;
+    loop_lock_lost();
+  end
+  if (loop_lock_out && loop_return_next && tx_lane_valid != 4'b0000) begin
+    loop_lock_out = 1'b0;
+    loop_return_next = 1'b0;
+  end
+  if (loop_lock_unsure && rx_sof_accepted_now) begin
+    report_error("frame start before a read has shown lock out");
+  end
+  if (rx_sof_accepted_now) begin
+    loop_last_frame_cycle = cycle;
+  end
+
+  // Holdover and resume point
+  held = 1'b0;
+  if (loop_lock_out) begin
+    loop_holdover = 1'b1;
+    loop_delivered = '0;
+    held = 1'b1;
+  end else if (loop_holdover) begin
+    held = 1'b1;
+    if (rx_sof_accepted_now && loop_delivered == 4'b1111) begin
+      loop_holdover = 1'b0;
+      loop_phase = 0;
+      loop_resumes++;
+      loop_resume_frame = rx_frames_accepted - 1;
+      loop_resume_word = rx_words_accepted - 1;
+    end else begin
+      loop_delivered |= tx_lane_valid;
+    end
+  end
+  if (held && rx_sof_accepted_now) begin
+    loop_held_frames++;
+  end
+
+  if (!loop_model_on || held) begin
     loop_error_taken = 1'b0;
     loop_error_waiting = 1'b0;
     loop_filter_taken = 1'b0;

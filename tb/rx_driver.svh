@@ -25,6 +25,8 @@ int           rx_words_offered = 0;
 int           rx_last_accept_cycle = 0;
 int           rx_frames_accepted = 0;
 int           rx_word_limit = 0;
+int           rx_sof_words [$];
+int           rx_frame_cycle [RX_DEPTH];
 
 // Idle bus noise
 // We use our own xorshift rather than $urandom, because gate-level runs
@@ -84,6 +86,7 @@ function automatic void rx_rewind();
   rx_words_offered = 0;
   rx_frames_accepted = 0;
   rx_last_accept_cycle = cycle;
+  rx_sof_words.delete();
 endfunction
 
 function automatic bit rx_finished();
@@ -101,6 +104,9 @@ function automatic void rx_sample();
     rx_words_accepted++;
     rx_last_accept_cycle = cycle;
     if (rx_sof) begin
+      if (rx_frames_accepted < RX_DEPTH) begin
+        rx_frame_cycle[rx_frames_accepted] = cycle;
+      end
       rx_frames_accepted++;
     end
   end
@@ -111,7 +117,7 @@ endfunction
 // A word that was not taken stays on the pins, unchanged, until the block
 // takes it or the bench stops the stream. In every cycle without a word,
 // rx_data and rx_sof carry noise. At full pace the file's own gap lines are
-// skipped.
+// skipped. Without a period, rx_sof marks the words listed in rx_sof_words.
 function automatic void rx_drive();
   logic [131:0] line;
 
@@ -145,6 +151,11 @@ function automatic void rx_drive();
   rx_sof = line[129];
   if (rx_sof_period > 0) begin
     rx_sof = rx_words_offered % rx_sof_period == 0;
+  end else if (rx_sof_words.size() > 0) begin
+    rx_sof = rx_sof_words[0] == rx_words_offered;
+    if (rx_sof) begin
+      void'(rx_sof_words.pop_front());
+    end
   end
   rx_words_offered++;
 endfunction

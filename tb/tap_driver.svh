@@ -19,6 +19,9 @@ typedef enum logic [3:0] {
   TAP_UPDATE_IR
 } tap_state_t;
 
+// Device identification, version 2
+localparam logic [31:0] IDCODE_VALUE = 32'h27D3A001;
+
 tap_state_t tap_state = TAP_RESET;
 bit         tap_shifting = 1'b0;
 bit         tap_shifting_known = 1'b0;

@@ -113,6 +113,7 @@ endtask
 task automatic core_reset_checks_resume();
   loop_restart();
   lanes_restart();
+  lanes_mark();
   rx_rewind();
   freq_word_before = freq_word;
 endtask
@@ -286,7 +287,7 @@ task automatic test_resets();
       tms = 1'b0;
       @(posedge trst_n);
       tap_shift_dr(32, 256'h0, data_out);
-      check_equal("IDCODE in the first scan after trst_n", data_out[31:0], 32'h17D3A001);
+      check_equal("IDCODE in the first scan after trst_n", data_out[31:0], IDCODE_VALUE);
     end
   join
 
@@ -313,7 +314,7 @@ task automatic tap_idcode_expect(string when);
 
   tap_reset_by_tms();
   tap_shift_dr(32, 256'h0, data_out);
-  if (data_out[31:0] !== 32'h17D3A001) begin
+  if (data_out[31:0] !== IDCODE_VALUE) begin
     report_error($sformatf("IDCODE reads 0x%08h %s", data_out[31:0], when));
   end
 endtask
@@ -505,6 +506,7 @@ task automatic bist_session(bit open_network, logic [19:0] first_capture, output
   hold_expected = 1'b1;
   rx_enabled = 1'b0;
   apb_expect(REG_STATUS, 32'h2, "STATUS while BIST runs");
+  loop_lock_confirmed();
   tap_idle(200);
 
   polls = 0;
@@ -617,7 +619,7 @@ task automatic test_bist();
   start_cycle = cycle;
   tap_move(1'b0);
   tap_shift_dr(32, 256'h0, data_out);
-  check_equal("IDCODE after trst_n", data_out[31:0], 32'h17D3A001);
+  check_equal("IDCODE after trst_n", data_out[31:0], IDCODE_VALUE);
   // Each bypass scan leaves a 1 behind, so the capture of 0 shows
   tap_shift_ir(4'b1111, captured);
   check_equal("IR capture", captured, 4'b0001);
@@ -633,7 +635,7 @@ task automatic test_bist();
   // Pause states, and an IR update straight from Capture-IR, which loads
   // the capture value 0001 (SAMPLE/PRELOAD, so the bypass register)
   tap_shift_paused(1'b0, 32, 12, 256'h0, data_out);
-  check_equal("IDCODE through Pause-DR", data_out[31:0], 32'h17D3A001);
+  check_equal("IDCODE through Pause-DR", data_out[31:0], IDCODE_VALUE);
   tap_shift_paused(1'b1, 4, 2, 256'hF, data_out);
   check_equal("IR capture through Pause-IR", data_out[3:0], 4'b0001);
   tap_shift_dr(9, 256'h15A, data_out);
@@ -665,6 +667,15 @@ task automatic test_bist();
   if (cycle - start_cycle > 50000) begin
     report_error($sformatf("BIST program takes %0d core cycles", cycle - start_cycle));
   end
+
+  // No frame starts from here on, so the loop stays in holdover with
+  // LOOP_ENABLE still set and the word must keep its value
+  loop_lock_lost();
+  loop_lock_confirmed();
+  loop_lock_return_expected();
+  freq_word_before = freq_word;
+  loop_model_on = 1'b1;
+  loop_checks_on = 1'b1;
 
   // The datapath restarts empty and takes only new words
   report_step("traffic after BIST");
@@ -718,4 +729,76 @@ task automatic test_bist();
     report_error("rx_ready low after the stopped runs");
   end
   apb_expect(REG_STATUS, 0, "STATUS after the stopped runs");
+endtask
+
+// A core reset pulse that holds no rising edge of clk
+// The synchronizer catches a pulse of any width (interface specification,
+// Resets), and after it every register is back at its reset value: no block
+// decoded before the reset may reach a counter. The pulse falls between 5
+// and 470 ps after a rising edge and rises before the next one, in
+// full-rate traffic in block lock with the loop off and every skew 0, and
+// no word is offered after it. A 1027b block is decoded about every eight
+// cycles, so the trials start their pulses at eight consecutive cycles.
+task automatic pulse_core_reset_between_edges(real fall_ns, real width_ns);
+  @(posedge clk);
+  #(fall_ns);
+  rst_n = 1'b0;
+  #(width_ns);
+  rst_n = 1'b1;
+endtask
+
+task automatic test_short_reset();
+  real         fall_ns [4] = '{0.005, 0.100, 0.030, 0.470};
+  real         width_ns [4] = '{0.005, 0.500, 0.900, 0.400};
+  logic [31:0] value;
+  int          blocks_before;
+
+  watchdog_cycles = cycle + 24000;
+  power_on_reset();
+  for (int trial = 0; trial < 8; trial++) begin
+    report_step($sformatf("rst_n low for %0.3f ns from %0.3f ns after a rising edge of clk, in traffic",
+                          width_ns[trial % 4], fall_ns[trial % 4]));
+    case_load("offset_000");
+    checks_start();
+    rx_pace = PACE_FULL;
+    rx_last_accept_cycle = cycle;
+    rx_enabled = 1'b1;
+    wait_cycles(600 + trial);
+    apb_read(REG_STATUS, value);
+    if (!value[0]) begin
+      report_error("no block lock before the short rst_n pulse");
+    end
+    pulse_core_reset_between_edges(fall_ns[trial % 4], width_ns[trial % 4]);
+    rx_enabled = 1'b0;
+    wait_cycles(30);
+    wait_pclk(6);
+    blocks_before = lane_blocks_total;
+    apb_expect(REG_BLOCK_COUNT, 0, "BLOCK_COUNT after a short rst_n");
+    apb_expect(REG_HEADER_ERROR_COUNT, 0, "HEADER_ERROR_COUNT after a short rst_n");
+    apb_expect(REG_LOCK_LOSS_COUNT, 0, "LOCK_LOSS_COUNT after a short rst_n");
+    apb_expect(REG_DECODE_ERROR_COUNT, 0, "DECODE_ERROR_COUNT after a short rst_n");
+    apb_expect(REG_FRAME_COUNT, 0, "FRAME_COUNT after a short rst_n");
+    for (int lane = 0; lane < 4; lane++) begin
+      apb_expect(REG_PARITY_ERROR_COUNT0 + 4 * lane, 0, $sformatf("PARITY_ERROR_COUNT%0d after a short rst_n", lane));
+    end
+    apb_expect(REG_STATUS, 0, "STATUS after a short rst_n");
+    if (lane_blocks_total != blocks_before) begin
+      report_error("lanes still send after the short rst_n");
+    end
+    core_reset_checks_resume();
+  end
+  // The case then plays from a clean start and every counter follows it.
+  // A presetn pulse between two clk edges in its traffic must leave the
+  // core and its counters alone.
+  fork
+    run_case("offset_000", PACE_FULL);
+    begin
+      wait_cycles(300);
+      @(posedge clk);
+      #0.150;
+      presetn = 1'b0;
+      #0.600;
+      presetn = 1'b1;
+    end
+  join
 endtask

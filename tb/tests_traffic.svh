@@ -22,6 +22,8 @@ task automatic power_on_reset();
   if (freq_word !== 32'h0 || freq_update) begin
     report_error($sformatf("freq_word is 0x%08h after reset", freq_word));
   end
+  loop_restart();
+  lanes_mark();
   freq_word_before = freq_word;
   loop_checks_on = 1'b1;
   tap_checks_on = 1'b1;
@@ -61,6 +63,7 @@ task automatic core_reset(int cycles);
   wait_pclk(6);
   loop_restart();
   lanes_restart();
+  lanes_mark();
   rx_rewind();
   if (freq_word !== 32'h0) begin
     report_error($sformatf("freq_word is 0x%08h after the core reset", freq_word));
@@ -107,6 +110,42 @@ endtask
 task automatic checks_start();
   lanes_restart();
   lane_checks_on = 1'b1;
+endtask
+
+// Resume point by the ports alone: the first frame start after every lane
+// has sent a block since lanes_mark, or -1
+function automatic int resume_frame_from_ports();
+  int delivered;
+
+  delivered = 0;
+  for (int lane = 0; lane < 4; lane++) begin
+    if (lane_first_after[lane] < 0) begin
+      return -1;
+    end
+    if (lane_first_after[lane] > delivered) begin
+      delivered = lane_first_after[lane];
+    end
+  end
+  for (int frame = 0; frame < rx_frames_accepted && frame < RX_DEPTH; frame++) begin
+    if (rx_frame_cycle[frame] > delivered) begin
+      return frame;
+    end
+  end
+  return -1;
+endfunction
+
+// The loop must leave holdover after reset at that frame and take every
+// frame after it
+task automatic reset_resume_expect(string what);
+  int resume;
+
+  resume = resume_frame_from_ports();
+  $display("%s: resume point at frame %0d of %0d (word %0d)", what, resume, rx_frames_accepted, loop_resume_word);
+  if (resume < 0) begin
+    report_error($sformatf("%s: no frame start after every lane had sent", what));
+  end
+  check_equal($sformatf("%s: frame of the resume point", what), loop_resume_frame, resume);
+  check_equal($sformatf("%s: frames not taken", what), loop_held_frames, resume + 1);
 endtask
 
 // A whole case at a chosen pace, checked block by block, by latency and by counters
@@ -161,8 +200,10 @@ task automatic test_workload();
   latency_check(14, 4'b1111);
   counters_expect();
   $display("largest block latency %0d cycles", latency_max);
-  if (loop_updates_seen != rx_frames_accepted) begin
-    report_error($sformatf("%0d frequency updates for %0d frames", loop_updates_seen, rx_frames_accepted));
+  reset_resume_expect("workload");
+  if (loop_updates_seen != rx_frames_accepted - resume_frame_from_ports() - 1) begin
+    report_error($sformatf("%0d frequency updates for %0d frames, %0d of them before the loop resumed", loop_updates_seen,
+                           rx_frames_accepted, resume_frame_from_ports() + 1));
   end
 endtask
 
@@ -223,8 +264,9 @@ task automatic test_gapped();
   lanes_expect_complete(no_skew);
   latency_check(14, 4'b1111);
   counters_expect();
-  check_equal("frames seen by the loop", loop_frames, case_meta[META_FRAMES]);
-  check_equal("frequency updates", loop_updates_seen, case_meta[META_FRAMES]);
+  reset_resume_expect("gapped");
+  check_equal("frames seen by the loop", loop_frames, case_meta[META_FRAMES] - resume_frame_from_ports() - 1);
+  check_equal("frequency updates", loop_updates_seen, case_meta[META_FRAMES] - resume_frame_from_ports() - 1);
   $display("FRAME_ERROR read and compared in %0d of %0d frames", frame_reads, loop_frames);
   if (frame_reads < loop_frames - 1) begin
     report_error("FRAME_ERROR was not read in every frame");
@@ -314,8 +356,9 @@ task automatic test_latency();
   lanes_expect_complete(no_skew);
   latency_check(14, 4'b1111);
   counters_expect();
-  check_equal("frames seen by the loop", loop_frames, (case_meta[META_WORDS] + 1) / 2);
-  check_equal("frequency updates", loop_updates_seen, (case_meta[META_WORDS] + 1) / 2);
+  reset_resume_expect("isolated");
+  check_equal("frames seen by the loop", loop_frames, (case_meta[META_WORDS] + 1) / 2 - resume_frame_from_ports() - 1);
+  check_equal("frequency updates", loop_updates_seen, (case_meta[META_WORDS] + 1) / 2 - resume_frame_from_ports() - 1);
 
   // Both parities of the completing word after idle
   parity_seen = '{0, 0};

@@ -140,8 +140,10 @@ module yotei_dmap_tb;
   `include "lane_monitor.svh"
   `include "loop_checker.svh"
   `include "case_files.svh"
+  `include "lock_breaks.svh"
   `include "tests_traffic.svh"
   `include "tests_control.svh"
+  `include "tests_holdover.svh"
 
   // Core-clock monitors, in a fixed order
   always @(negedge clk) begin
@@ -161,9 +163,15 @@ module yotei_dmap_tb;
       "latency":  test_latency();
       "skew":     test_skew();
       "lock":     test_lock();
-      "resets":   test_resets();
+      "resets": begin
+        test_resets();
+        test_short_reset();
+      end
       "apb":      test_apb();
       "bist":     test_bist();
+      "holdover": test_holdover();
+      "relock":   test_relock();
+      "bist_holdover": test_bist_holdover();
       default: begin
         report_error($sformatf("unknown test %s", test_name));
       end

@@ -3,7 +3,7 @@ iPDLLevel 0 -version STD_1687_2014
 
 # Reset and identification
 iReset
-iRead tap.idcode 32'h17D3A001
+iRead tap.idcode 32'h27D3A001
 iApply
 
 # Start both controllers

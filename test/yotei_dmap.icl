@@ -98,7 +98,7 @@ Module ydm_tap {
 
   ScanRegister idcode[31:0] {
     ScanInSource  tdi;
-    CaptureSource 32'h17D3A001;
+    CaptureSource 32'h27D3A001;
   }
 
   LogicSignal ijtag_access { instruction == IJTAG_ACCESS; }

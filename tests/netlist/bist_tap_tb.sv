@@ -212,7 +212,7 @@ module bist_tap_tb;
 
     // Step 2, IDCODE after reset
     tap_scan(1'b0, 32, 32'h0, captured);
-    expect_value("2", captured, 32'h17D3A001, 32);
+    expect_value("2", captured, 32'h27D3A001, 32);
 
     // Step 3, IJTAG_ACCESS
     tap_scan(1'b1, 4, 32'h8, captured);
