@@ -426,8 +426,12 @@ Blocks are dealt one at a time, round-robin over lanes 0, 1, 2, 3 (IEEE 802.3
 Clause 82.2.6). After a datapath reset the first block goes to lane 0. A
 recovered marker for lane ``L`` always goes to lane ``L``, and the block after
 it to lane ``L + 1`` modulo 4. So the round-robin resynchronizes on every
-marker, and the four markers of a well-formed stream, which arrive as a group
-in lane order, leave on their own lanes.
+marker. Markers arrive as groups of four in lane order at the spacing of IEEE
+802.3 Clause 82, so the four markers of a group leave on their own lanes and a
+group pulls the round-robin back at most once after each lock. Groups of four
+in lane order at another spacing pull it back at every group, which is
+supported only while every ``SKEW`` is 0 (the test vectors ``markers`` and
+``collide`` are of this kind). Other marker sequences are not supported.
 
 A marker can pull the round-robin back onto the lane of the block just before
 it. After lock, for example, the block before the lane 0 marker may have been
@@ -531,12 +535,17 @@ is 951.21 payload words of 128 bits or 118.55 1027b blocks per frame. At the
 in about 29.5% of cycles.
 
 A rate offset of 20 ppm changes the count by 0.0379 blocks per frame, which is
-9.7 in units of 1/256. Because each frame counts whole blocks, ``frame_error``
-alternates between neighbouring values and the filter averages them. For
-example, the loop model in ``model/ydm_model.py`` run with ``FILTER_SHIFT`` 4
-and ``GAIN_SHIFT`` 15 over 400 frames settles at ``FREQ_CENTER`` + 1,240 for a
-client 20 ppm fast and at ``FREQ_CENTER`` + 3 at the nominal rate, with a
-ripple of about 2,000 from the whole-block counts.
+9.7 in units of 1/256. The lanes deliver the sixteen 66b blocks of a 1027b
+block over eight cycles, starting 13 cycles after the edge that accepts its
+last word when ``SKEW`` is 0. A frame therefore counts 118 or 119 such groups (a ``frame_error``
+of -2,269 or +1,827), or splits a group with the next frame when its
+``frame_start`` cycle falls among the group's eight cycles (-1,245, -733,
++291 or +803). The filter averages these errors. For example, with
+``FILTER_SHIFT`` 4 and ``GAIN_SHIFT`` 15, the 100 frames after 40 to settle
+give a mean ``freq_word`` of ``FREQ_CENTER`` + 1,350 for a client 20 ppm fast
+and ``FREQ_CENTER`` + 53 at the nominal rate, and the word moves by up to
+19,300 from one frame to the next within a range of about 30,000 (run:
+``python3 model/loop_ripple.py``).
 
 Test vectors
 ------------

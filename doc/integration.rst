@@ -402,7 +402,8 @@ in flight, are given in :doc:`interface`, section Resets. At power-up the chip h
 scan. A pulse of any width is caught, so a reset from the chip's reset
 controller needs no stretching. In scan test (``test_mode`` high) the
 synchronizers are bypassed and the tester drives ``rst_n`` and ``presetn``
-straight to the flops.
+straight to the flops. In capture, ``rst_n`` and ``presetn`` stay constant from
+the last shift cycle through the capture pulse.
 
 Modes and straps
 ----------------
@@ -535,7 +536,7 @@ definition of the instructions, the network and the BIST program is in
      - Register between ``tdi`` and ``tdo``
    * - 0010
      - ``IDCODE``, loaded by Test-Logic-Reset
-     - Identification, 32 bits, captures 0x17D3A001
+     - Identification, 32 bits, captures 0x27D3A001
    * - 1000
      - ``IJTAG_ACCESS``
      - The IEEE 1687 network

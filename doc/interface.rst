@@ -199,7 +199,8 @@ Client lanes
 
 Each lane carries one scrambled 66b block per cycle in which its bit of
 ``tx_lane_valid`` is high. The data bus of a lane holds its last value while
-the lane's valid is low. The lane formats, the alignment markers and the skew
+the lane's valid is low, except that a datapath reset (``rst_n`` or memory
+BIST) can change it once. The lane formats, the alignment markers and the skew
 are described in :doc:`datapath`.
 
 Frequency word
@@ -216,7 +217,10 @@ The registers are read and written through an APB3 slave. Addresses are byte
 addresses of 32-bit registers, so ``apb_paddr[1:0]`` must be zero. Every
 transfer has wait states because the register bank is on ``clk``, and the
 slave passes each access to it through a request and acknowledge handshake.
-At the nominal clocks a transfer takes three wait states.
+At the nominal clocks a transfer takes three wait states, or four when its
+setup phase follows the previous transfer's last cycle, because the slave
+raises the next request only after the core has dropped the previous
+acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +295,8 @@ At the nominal clocks a transfer takes three wait states.
      - ``LOCK_LOSS_COUNT``
      - RO
      - 0x00000000
-     - Losses of block lock
+     - Losses of block lock by the lock rules (the 16th invalid header of a
+       window), not the end of lock by ``rst_n`` or a BIST hold
    * - 0x04C
      - ``DECODE_ERROR_COUNT``
      - RO
@@ -321,7 +326,10 @@ to bit ``i`` of ``COUNTER_CLEAR`` clears counter ``i``, where counter 0 is
 
 The ``STATUS`` bits are read directly from the datapath. ``BLOCK_LOCK`` is the
 gearbox's 1027b block lock, and ``BIST_ACTIVE`` is high while either memory
-BIST controller is enabled from the TAP (see :doc:`test`).
+BIST controller is enabled from the TAP (see :doc:`test`). ``BLOCK_LOCK``
+changes at the edge after the accept edge of the last payload word of the
+1027b block whose header decides it, and the clock-recovery loop follows the
+change in the cycle that this edge starts.
 
 During holdover of the clock-recovery loop (see the specification, Holdover)
 the registers read as follows. ``FREQ_WORD`` and ``FRAME_ERROR`` keep the
@@ -342,9 +350,10 @@ An access ends with ``apb_pslverr`` high, and has no effect, in these cases:
 * the address is not in the table or ``apb_paddr[1:0]`` is not zero, in which
   case a read returns zero,
 * a write to a read-only register,
-* a write of a value above 192 to a ``LANE_SKEW`` register (the lane keeps its
-  skew),
-* the core is in reset, or a reset interrupts the access (see below).
+* a write of a 32-bit value above 192 to a ``LANE_SKEW`` register, upper bits
+  included (the lane keeps its skew),
+* the core is in reset, or a reset interrupts the access (see Resets for a
+  write that still takes effect).
 
 ``apb_prdata`` is zero for every access that ends with a slave error and for
 every write.
@@ -382,8 +391,11 @@ catches a pulse of any width. The resets act independently.
      - The core domain returns to reset. Every register returns to its reset
        value, the counters clear, the datapath empties, the loop restarts and
        a memory BIST run stops, because the TDR write bits clear with it. An
-       access in flight ends with ``apb_pslverr`` unless the core had already
-       answered it, and it leaves no trace because the registers reset. Every
+       access in flight ends with ``apb_pslverr`` unless the APB side has the
+       core's answer before it sees the core in reset. After a short pulse
+       the core can leave reset in time to carry out a write in flight, and
+       that write stays applied, so the register then holds its reset value
+       or the written one. Every
        access whose setup phase is taken while the APB side sees the core in
        reset ends with ``apb_pslverr`` and has no effect.
    * - ``presetn``

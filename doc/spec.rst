@@ -185,7 +185,8 @@ Clock recovery
 
 The loop counts the 66b blocks delivered on the four lanes in each OPU frame
 and compares the count with the nominal count per frame. The frame boundary is
-the accepted payload word that carries ``rx_sof``.
+the accepted payload word that carries ``rx_sof``. Its ``frame_start`` cycle is
+the cycle after the edge that accepts it.
 
 All quantities are two's complement fixed point with 8 fractional bits, and
 every sum saturates at the limits of its width.
@@ -313,7 +314,12 @@ Clocks, resets and modes
 Each reset port passes through a ``ydm_reset_sync`` in its own domain. Its
 first two stages clear asynchronously, so a pulse of any width is caught, and
 two plain stages follow, so the domain's flops see the reset assert and
-release on clock edges only. In test mode the synchronizer is bypassed and the
+release on clock edges only. A pulse that holds no rising edge of the domain's
+clock gives two cycles of reset, one fewer than a pulse that holds one, and
+every unit must be right after that shortest reset. Because the datapath
+reset lags the core reset by a cycle, the event stage in front of the
+counters clears with the counters, so no block decoded before the reset is
+counted after it. In test mode the synchronizer is bypassed and the
 tester drives the reset directly. The core's flops and the register file's
 flops use the synchronized reset synchronously, because no scan flop of the
 kit has an asynchronous reset. The TAP and the network reset asynchronously on

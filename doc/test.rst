@@ -144,10 +144,10 @@ With both SIBs closed the path is ``V[1:0]``, bit 0 being the egress SIB. With
 only one SIB open, the closed SIB's TDR drops out of the vector.
 
 The write bits clear asynchronously on ``trst_n`` and on the core reset
-``rst_n``, and synchronously in Test-Logic-Reset. A core reset thus stops a
-BIST run and leaves the datapath free to restart. ``DONE`` and ``FAIL``
-clear on ``rst_n`` and at the start of a run, and otherwise keep their values,
-also after ``ENABLE`` is cleared.
+``rst_n``, and at the falling edge of ``tck`` in Test-Logic-Reset. A core reset
+thus stops a BIST run and leaves the datapath free to restart. ``DONE`` and
+``FAIL`` clear on ``rst_n`` and at the start of a run, and otherwise keep their
+values, also after ``ENABLE`` is cleared.
 
 Running memory BIST
 ~~~~~~~~~~~~~~~~~~~
@@ -210,9 +210,9 @@ A fail shows as a set bit in ``V[11:4]`` (egress) or ``V[19:16]`` (ingress) at
 step 7. If ``DONE`` (``V[3]`` or ``V[15]``) is still clear, step 7 is repeated
 until it is set. The datapath is held from the update of step 5 until the
 update of step 8, and it restarts empty. A second session repeats steps 5 to 8,
-because a run starts whenever ``ENABLE`` and ``RUN`` become set together after
-having been clear. The expected values of step 5 assume that no run has been
-made since the last core reset.
+because a run starts whenever ``ENABLE`` and ``RUN`` are both set after at
+least one of them was clear. The expected values of step 5 assume that no run
+has been made since the last core reset.
 
 At ``tck`` of 20 ns the program takes about 340 ``tck`` cycles, or about
 7,300 core cycles. It must finish within 50,000 core cycles.
@@ -226,6 +226,12 @@ is high, the datapath is held in reset, ``rx_ready`` and every bit of
 ``tx_lane_valid`` are low, and the loop holds its frequency word
 (``STATUS.BIST_ACTIVE`` reads 1). ``ENABLE`` also switches the controller's
 macros from the datapath to the controller.
+
+We count core edges from the first after the falling edge of ``tck`` in
+Update-DR, and one edge later when that edge falls close to a ``clk`` edge.
+After ``ENABLE`` is set, no word transfers from the fourth edge on, and the
+lanes present their last block at the fourth edge. After ``ENABLE`` clears,
+the first word can transfer at the fourth edge.
 
 The controllers run March C- with the all-zeros data background, every bit of
 a word being written and compared with the same value. The elements run in
@@ -421,7 +427,8 @@ for example) feed logic or a port and do not count.
      - Chain inputs and outputs, on the south edge.
 
 In shift, ``clk`` and ``pclk`` run in phase at 10 ns. Capture runs at the
-functional period of ``clk``.
+functional period of ``clk``. In capture, ``rst_n`` and ``presetn`` stay
+constant from the last shift cycle through the capture pulse.
 
 The TAP, the IJTAG network and the reset synchronizers are kept out of the
 chains. The TAP and the network are test instruments that the TAP pins test
