@@ -346,3 +346,7 @@ scripts were written.
        ``equiv`` of the revision 2 sign-off against the patched copy; the CI
        steps ``function`` and ``revision2-function``.
 
+Since v1.4, revision 2 lies in the sources and the block is laid out by a
+run of the whole flow. E2 to E5, which concern the ECO on the revision 1
+layout, therefore hold for release v1.3 alone, whose files are in
+``eco/revision2/``. E1 stands in the RTL and the bench.

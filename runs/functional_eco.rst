@@ -7,7 +7,10 @@ IDCODE 0x27D3A001. It lands as an ECO on the last routed database of
 release v1.2 before fill (``build/yotei_dmap/vt_swap``), in the stage
 ``make revision2-eco`` (``flow/revision2.tcl``, ``flow/revision2_hold.tcl``
 and the patch procedures in ``flow/yotei_dmap/revision2.tcl``), followed by
-the final stage and the hand-off views of revision 2.
+the final stage and the hand-off views of revision 2. Since v1.4 revision 2
+is part of the sources and laid out by a run of the whole flow, and these
+scripts, the patch and the sign-off configuration lie in ``eco/revision2/``;
+they run as named here at tag v1.3.
 
 The stage was developed by hand on a copy of build A of v1.2
 (:doc:`repeatable_runs`), whose result files are identical to a clean
