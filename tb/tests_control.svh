@@ -737,8 +737,9 @@ endtask
 // decoded before the reset may reach a counter. The pulse falls between 5
 // and 470 ps after a rising edge and rises before the next one, in
 // full-rate traffic in block lock with the loop off and every skew 0, and
-// no word is offered after it. A 1027b block is decoded about every eight
-// cycles, so the trials start their pulses at eight consecutive cycles.
+// no word is offered after it. A 1027b block is decoded every eight cycles
+// of full-rate traffic, so the trials start their pulses at eight
+// consecutive cycles of the workload case, long after it has locked.
 task automatic pulse_core_reset_between_edges(real fall_ns, real width_ns);
   @(posedge clk);
   #(fall_ns);
@@ -753,17 +754,17 @@ task automatic test_short_reset();
   logic [31:0] value;
   int          blocks_before;
 
-  watchdog_cycles = cycle + 24000;
+  watchdog_cycles = cycle + 40000;
   power_on_reset();
   for (int trial = 0; trial < 8; trial++) begin
     report_step($sformatf("rst_n low for %0.3f ns from %0.3f ns after a rising edge of clk, in traffic",
                           width_ns[trial % 4], fall_ns[trial % 4]));
-    case_load("offset_000");
+    case_load("workload");
     checks_start();
     rx_pace = PACE_FULL;
     rx_last_accept_cycle = cycle;
     rx_enabled = 1'b1;
-    wait_cycles(600 + trial);
+    wait_cycles(2000 + trial);
     apb_read(REG_STATUS, value);
     if (!value[0]) begin
       report_error("no block lock before the short rst_n pulse");
