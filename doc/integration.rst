@@ -7,69 +7,33 @@ and the frequency word on the east edge, and APB, TAP, scan, clocks and resets
 on the south edge. The block has its own power mesh on M8 and M9, fed from
 twelve bumps above it, and it uses M1 to M7 for its own routing.
 
-The block is signed off: the release run, a clean ``make signoff`` of
-6b9aa5a (run record *Release run of v1.2*), passes every group of sign-off,
-and sign-off's release check passes on its database. Figures of the
-column "earlier run" come from the clean ``make signoff`` run on ee71b01
-(run record *Clean make signoff*). Newer figures come from the final
-database of the release run and from the views written from it.
-The section Where the figures come from says how each was read.
+The block is signed off: the release run of v1.4, ``make signoff`` of
+145fb72 (run record *Release run of v1.4*), passes every group of
+sign-off, and sign-off's release check passes on its database. The figures
+come from the final database of that run and from the views written from
+it, and the column "v1.2" of some tables from the release run of v1.2 (run
+record *Release run of v1.2*). The section Where the figures come from says
+how each was read.
 
-Revision 2
-----------
+Release v1.4
+------------
 
-Revision 2 is the current design. It holds the clock-recovery loop on a
-loss of block lock (specification, Clock recovery, Holdover), and its
-``ID`` reads 0x7D3A0002 and its IDCODE 0x27D3A001. It was made as a
-functional ECO on the routed layout of revision 1 (release v1.2), so the
-abstract is unchanged and the chip's floorplan, pin connections and power
-hookup stand as they are. ``make revision2-handoff`` writes its views into
-``build/revision2/yotei_dmap/handoff``, under the same names as revision 1's.
-Revision 2 is signed off: ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
-on a clean checkout of 37e8204 passed every group of its sign-off, and the
-release check passes on its database (run record *Functional ECO of
-revision 2*, section The recorded clean run). The figures in this section
-come from that run.
+Release v1.4 is the current design: revision 2 of the logic, which holds
+the clock-recovery loop on a loss of block lock (specification, Clock
+recovery, Holdover), with ``ID`` 0x7D3A0002 and IDCODE 0x27D3A001, and
+with a mend for an ``rst_n`` pulse shorter than a ``clk`` cycle, after which
+a counter could count one block from before the reset. It is laid out by a
+run of the whole flow, where release v1.3 was an ECO on the layout of v1.2.
 
-The chip must take these again:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Why it changes
-   * - ``yotei_dmap.gds``
-     - 98 new cells (the 67 of the logic patch and 31 hold buffers), and
-       the signal nets, which the ECO routed again from their global routes
-       (22,484 nets changed)
-   * - ``yotei_dmap.v``
-     - The patch, five new scan registers
-       (``u_clock_recovery.holdover_reg`` and
-       ``u_clock_recovery.delivered[3:0]_reg``) and the hold buffers
-   * - ``yotei_dmap.spef``
-     - The rerouted nets
-   * - ``yotei_dmap_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - Written again from the new database; the arcs move with the new
-       parasitics, and the clock insertion delays by at most 0.5 ps
-   * - ``yotei_dmap.scan_chains``
-     - One new register in each of chains 9 to 13, which now hold 445
-       flops; the chains still hold 444 or 445
-   * - ``yotei_dmap.icl``, ``mbist.pdl``
-     - IDCODE 0x27D3A001 (version 2)
-   * - ``yotei_dmap_*.sdc``
-     - Written again from the new database. They keep every clock and
-       budget, and differ from revision 1's only where a port delay names
-       the register nearest the mean clock arrival as its reference pin
-       and that choice moved: ``u_egress_buf.g_lane[2].wr_ptr[3]_reg`` in
-       place of ``wr_ptr[6]_reg`` (928 to 932 lines a mode; with the
-       reference pins taken out the files are equal).
-
-``yotei_dmap.lef`` is byte-identical to revision 1's. The ports, pins,
-outline, placement of every revision 1 cell and the clock tree (but for
-the five new sinks) are unchanged, as sign-off's ``frozen`` check of
-revision 2 holds them. Software that reads ``ID`` and test programs that
-read IDCODE must expect the new revision numbers.
+The abstract (``yotei_dmap.lef``) is byte-identical to that of v1.2 and
+v1.3, so the chip's floorplan, pin connections and power hookup stand as
+they are. Every other view must be taken again, because the cells,
+placement, clock tree, routing and scan chains are new: the GDS, netlist,
+parasitics, the three timing models (clock insertion in the table under
+Clocks), the SDC of each mode (port delays keep their values, and their
+reference pins name this layout's registers), the scan chain file, and the
+ICL and PDL of revision 2. Software that reads ``ID`` and test programs
+that read IDCODE see the same values as in v1.3.
 
 Views
 -----
@@ -130,13 +94,13 @@ the abstract, every model and the linked instance, and when the abstract
 shows the outline, the pin sides and layers, the obstructions and the supply
 pins described below. ``make check-handoff-bad`` removes ``rx_data[5]`` from a
 copy of the abstract and passes only when the check reports that pin. On the
-earlier run's views the check found 557 signal bits in agreement.
+release run's views the check found 557 signal bits in agreement.
 
 Pins
 ----
 
 Every signal pin is 0.2 um deep from the edge. The pin positions below are
-those of the earlier run's abstract.
+those of the release run's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -288,48 +252,48 @@ the update stages), whose arcs are in the models too.
 
    * - Clock
      - Corner
-     - Insertion, earlier run (ps)
-     - Insertion, release run (ps)
+     - Insertion, v1.2 (ps)
+     - Insertion, v1.4 (ps)
    * - ``clk``
      - SS
-     - 257.0 to 402.2
      - 222.5 to 377.2
+     - 226.5 to 387.9
    * - ``clk``
      - TT
-     - 195.9 to 296.5
      - 169.2 to 298.3
+     - 174.7 to 298.4
    * - ``clk``
      - FF
-     - 160.9 to 239.4
      - 138.3 to 253.1
+     - 144.7 to 247.3
    * - ``pclk``
      - SS
-     - 374.4 to 389.0
      - 350.8 to 401.0
+     - 350.8 to 369.0
    * - ``pclk``
      - TT
-     - 277.1 to 288.7
      - 259.6 to 298.7
+     - 260.1 to 272.5
    * - ``pclk``
      - FF
-     - 220.0 to 229.6
      - 206.1 to 238.8
+     - 206.7 to 217.4
    * - ``tck``
      - SS
-     - 121.4 to 139.7
      - 114.7 to 120.1
+     - 120.1 to 125.8
    * - ``tck``
      - TT
-     - 91.3 to 106.5
      - 81.8 to 85.7
+     - 86.7 to 90.8
    * - ``tck``
      - FF
-     - 74.3 to 88.0
      - 64.2 to 67.1
+     - 68.6 to 71.7
 
-The earlier run's figures are the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the three models written from its final
-database. The port budgets count from the mean arrival at the ``clk`` flops,
+The figures are the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of the three models written from each release run's final database.
+The port budgets count from the mean arrival at the ``clk`` flops,
 so the deframer's and the client PHY's registers must be clocked in step with
 that arrival, which is the arrival at the block's ``clk`` pin plus the mean
 latency below.
@@ -338,17 +302,17 @@ latency below.
    :header-rows: 1
 
    * - Corner
-     - Mean ``clk`` latency of the flops, earlier run (ps)
-     - Release run (ps)
+     - Mean ``clk`` latency of the flops, v1.2 (ps)
+     - v1.4 (ps)
    * - SS
-     - 395.9, from its clock tree stage, before routing
      - 365.3
+     - 365.4
    * - TT
-     - not recorded
      - 270.2
+     - 268.6
    * - FF
-     - not recorded
      - 217.5
+     - 214.5
 
 Each timing model describes the block in ``func`` mode at one corner. The
 models leave out the input drivers, which the chip supplies, and the derates
@@ -497,29 +461,28 @@ at 1.25 times it. What the block does not use is the chip's share.
    :header-rows: 1
 
    * - Figure
-     - Earlier run
-     - Release run
+     - v1.2
+     - v1.4
    * - Workload power
-     - 26.87 mW
+     - 25.4 mW
      - 25.4 mW
    * - Block drop at the workload's power, VDD and VSS
-     - 1.64%, 1.55%
      - 1.65%, 1.12%
+     - 1.02%, 1.08%
    * - Block drop at 1.25 times that power
-     - 2.05%, 1.94%
      - 2.07%, 1.41%
+     - 1.27%, 1.35%
    * - Left to the chip at 1.25 times that power
-     - 0.95%, 1.06%
      - 0.93%, 1.59%
+     - 1.73%, 1.65%
 
 The drop scales linearly with the current, which gives the last two rows. The
 power figure comes from sign-off's power check on the bench's sustained
-workload with the final netlist and its parasitics. Of the 26.87 mW, the
-twelve SRAMs count 11.33 mW against the 9.6 mW that the specification gives
-them (1.2 mW per 64x256 and 0.6 mW per 256x34), because the run-time Liberty
-copies of that run still held the SRAM leakage. The earlier run's power and
-drop are therefore slightly high. In the release run the SRAMs
-count 9.79 mW of the 25.4 mW.
+workload with the final netlist and its parasitics. The twelve SRAMs count
+9.79 mW of the 25.4 mW, against the 9.6 mW that the specification gives
+them (1.2 mW per 64x256 and 0.6 mW per 256x34). The worst drop of v1.4 lies
+at the root buffer of the ``clk`` tree (VDD) and at an SRAM clock branch
+(VSS), with the same grid and bumps as v1.2.
 
 Test access
 -----------
@@ -593,13 +556,13 @@ Open items
 These stand open for integration.
 
 * Hold inside the block has at least +6.0 ps beyond the 8 ps hold
-  uncertainty in every mode and corner (6.013 ps at FF, the worst; +9.7 ps
-  at TT, +19.9 ps at SS), the margin that the specification gives for flat
-  timing of a block inside a top on this kit, which has read hold 4 to 6 ps
-  worse than the block alone. The block carries that margin with 0.013 ps
-  to spare, so the chip still times the block flat.
-* Setup has +14.9 ps at SS in the at-speed modes, and the port registers
-  lie within 34.5 ps of the mean ``clk`` arrival against 47.05 ps.
+  uncertainty in every mode and corner (7.215 ps at FF in ``shift``, the
+  worst; +9.4 ps at TT, +9.1 ps at SS), the margin that the specification
+  gives for flat timing of a block inside a top on this kit, which has read
+  hold 4 to 6 ps worse than the block alone. The block carries that margin
+  with 1.2 ps to spare, so the chip still times the block flat.
+* Setup has +18.0 ps at SS in the at-speed modes, and the port registers
+  lie within 44.2 ps of the mean ``clk`` arrival against 47.05 ps.
 * The SRAMs have a typical timing view only and are empty in the GDS, so
   every SRAM timing figure is an estimate and the chip's DRC and LVS see the
   macros as black boxes.
@@ -622,9 +585,9 @@ are listed in the project's README.
 Where the figures come from
 ---------------------------
 
-The figures of the release run come from the final stage of ``make
-signoff THREADS=8 SIGNOFF_ARGS=--record`` on 6b9aa5a from an empty build
-folder (``runs/release_run.rst``). The insertion delays are the
+The figures of v1.4 come from the final stage of ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on 145fb72 (``runs/release_run_v1_4.rst``), and
+those of v1.2 from its release run (``runs/release_run.rst``). The insertion delays are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rising, of the
 three models that ``flow/handoff.tcl`` wrote from it, as printed by
 ``python3 scripts/clock_insertion.py build/yotei_dmap/handoff``. The mean

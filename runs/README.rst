@@ -317,6 +317,21 @@ record of each run is the file named in the first column.
        ``drc``, ``routing`` and ``lvs`` pass
      - 43,820
      - 6,294
+   * - :doc:`release_run_v1_4`
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` of 145fb72
+       (revision 2 in the sources, short-reset mend) on build B, whose stages
+       were built from an empty folder at 6d2dd14 with the same flow
+       inputs, then ``signoff run signoff/yotei_dmap.toml --release``; build
+       A gave the same files but the manifest
+     - Sign-off, SIGNOFF PASS (29 groups); the release sign-off passes (30)
+     - +18.0 at SS
+     - 0.0
+     - +7.2 at FF (``shift``)
+     - 0
+     - router 0 (route stage 3,200 s, ECO stage's whole-block route within
+       3,663 s); sign-off's ``drc``, ``routing`` and ``lvs`` pass
+     - 44,511
+     - 6,340
 
 Records that are not flow runs of the whole block:
 
@@ -329,7 +344,6 @@ Records that are not flow runs of the whole block:
 * :doc:`hold_margin`: the block's hold margin, what the flow does for it,
   and where the ECO's hold buffers went.
 * :doc:`final_netlist_bist`, :doc:`final_netlist_tap`: the BIST and TAP
-  checks on the base's final netlist, written by ``make record-results``
-  in the recorded run of 37e8204 (the same netlist as the release run of
-  v1.2); :doc:`final_netlist_bist_revision2`,
-  :doc:`final_netlist_tap_revision2` the same for revision 2.
+  checks on the final netlist of the release run of v1.4, written by
+  ``make record-results`` in that run; :doc:`final_netlist_bist_revision2`,
+  :doc:`final_netlist_tap_revision2` the same for v1.3's revision 2.

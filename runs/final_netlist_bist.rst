@@ -16,13 +16,13 @@ and ``tck`` at 20 ns, once as it is (``make check-bist``) and once with read dat
    * - Netlist
      - ``build/yotei_dmap/final/yotei_dmap.v``
    * - Run
-     - make signoff on 37e8204
+     - make signoff on 145fb72
    * - Stage key
-     - ``4322c645a0919a0e2cacc2289b9352b79cb6fa0444e01ec0c5b6dcfe43b04f61`` (``inputs.sha256`` of the stage folder)
+     - ``9e64e15e014d0fa2ba256b4f1bbb6b7291ec4d977b96b20d1451035962cea43d`` (``inputs.sha256`` of the stage folder)
    * - Netlist SHA-256
-     - ``98949d3cb210ddfe762637b6c509b18a43a006b8bf83971943ec505cc799ba18``
+     - ``086f584b417240b57da1d781969752e2e944465f90e3d562bc9f875c115a6729``
    * - Checkout
-     - ``37e82048f6fb7e8563c89b08ab34514a6892aa1a``
+     - ``145fb7217f5403a447b9cd18d33337ae87efe534``
 
 .. list-table::
    :header-rows: 1

@@ -15,13 +15,13 @@ the simulation log.
    * - Netlist
      - ``build/yotei_dmap/final/yotei_dmap.v``
    * - Run
-     - make signoff on 37e8204
+     - make signoff on 145fb72
    * - Stage key
-     - ``4322c645a0919a0e2cacc2289b9352b79cb6fa0444e01ec0c5b6dcfe43b04f61`` (``inputs.sha256`` of the stage folder)
+     - ``9e64e15e014d0fa2ba256b4f1bbb6b7291ec4d977b96b20d1451035962cea43d`` (``inputs.sha256`` of the stage folder)
    * - Netlist SHA-256
-     - ``98949d3cb210ddfe762637b6c509b18a43a006b8bf83971943ec505cc799ba18``
+     - ``086f584b417240b57da1d781969752e2e944465f90e3d562bc9f875c115a6729``
    * - Checkout
-     - ``37e82048f6fb7e8563c89b08ab34514a6892aa1a``
+     - ``145fb7217f5403a447b9cd18d33337ae87efe534``
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ the simulation log.
    * - ``idcode``
      - PASS
      - 126
-     - 0x17d3a001, 32 bits, after power-up and as an instruction
+     - 0x27d3a001, 32 bits, after power-up and as an instruction
    * - ``bypass``
      - PASS
      - 448
@@ -60,7 +60,7 @@ the simulation log.
      - 1403 rising and 1402 falling edges, 569 changes after falling edges, 0 while tck was high, tdo_en wrong at 0 rising edges
 
 The whole sequence took 1,388 ``tck`` cycles and 29,482 core cycles and ended in ``TAP PASS``,
-expecting IDCODE 0x17D3A001.
+expecting IDCODE 0x27D3A001.
 
 The ``tck`` count of ``ir_capture`` and ``tdo_edges`` is that of the whole run, since both are
 checked at every IR scan and at every edge. The simulation is zero-delay, so the order of edges is
