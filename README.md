@@ -198,9 +198,8 @@ BIST from the TAP pins, the PDL replay, scan shift, assertions, and the
 bad-input case of each). It ends with a line `N passed, N failed`.
 The function checks and the flow run as two lanes side by side
 (`CI_JOBS`, 6 by default, jobs for sign-off's runs and 8 threads for
-OpenROAD). A fresh clone of 4a03bdb, run with an empty `HOME`,
-`CI_JOBS=4` and `CI_THREADS=4` beside two 8-thread builds, passed 14 of 14
-steps in 11 min 15 s.
+OpenROAD). A fresh clone of 87555a4, run with an empty `HOME` on an
+otherwise idle machine, passed 14 of 14 steps in 9 min 50 s.
 
 The whole flow and sign-off run with
 
