@@ -20,10 +20,10 @@ Release v1.4
 
 Release v1.4 is the current design: revision 2 of the logic, which holds
 the clock-recovery loop on a loss of block lock (specification, Clock
-recovery, Holdover), with ``ID`` 0x7D3A0002 and IDCODE 0x27D3A001, and
-with a mend for an ``rst_n`` pulse shorter than a ``clk`` cycle, after which
-a counter could count one block from before the reset. It is laid out by a
-run of the whole flow, where release v1.3 was an ECO on the layout of v1.2.
+recovery, Holdover), with ``ID`` 0x7D3A0002 and IDCODE 0x27D3A001. After an
+``rst_n`` pulse of any width the counters count no block decoded before it
+(specification, Clocks, resets and modes). It is laid out by a run of the
+whole flow, where release v1.3 was an ECO on the layout of v1.2.
 
 The abstract (``yotei_dmap.lef``) is byte-identical to that of v1.2 and
 v1.3, so the chip's floorplan, pin connections and power hookup stand as
@@ -356,15 +356,19 @@ Each reset acts on its own domain, and the three need no order between them.
    * - ``trst_n``
      - ``tck``
      - Resets the TAP and the network asynchronously, which also stops a
-       BIST run. It is optional at the chip, because five ``tck`` cycles with
-       ``tms`` high have the same effect.
+       BIST run. It can be tied high at the chip only if the chip clocks
+       ``tck`` five times with ``tms`` high while ``rst_n`` is still low at
+       power-up (below).
 
 The edge counts after a reset port changes, and what happens to an APB access
-in flight, are given in :doc:`interface`, section Resets. At power-up the chip holds
-``rst_n`` and ``presetn`` low while ``clk`` and ``pclk`` run, and either holds
-``trst_n`` low or clock ``tck`` five times with ``tms`` high before the first
-scan. A pulse of any width is caught, so a reset from the chip's reset
-controller needs no stretching. In scan test (``test_mode`` high) the
+in flight, are given in :doc:`interface`, section Resets. At power-up the
+chip holds ``rst_n`` and ``presetn`` low while ``clk`` and ``pclk`` run, and
+holds ``trst_n`` low with ``rst_n``, or clocks ``tck`` five times with
+``tms`` high while ``rst_n`` is still low, because from its power-up state
+the walk to Test-Logic-Reset can pass Update-DR and set a TDR write bit,
+which ``rst_n`` holds clear. Until then ``tdo_en`` can be high. A pulse of
+any width is caught, so a reset from the chip's reset controller needs no
+stretching. In scan test (``test_mode`` high) the
 synchronizers are bypassed and the tester drives ``rst_n`` and ``presetn``
 straight to the flops. In capture, ``rst_n`` and ``presetn`` stay constant from
 the last shift cycle through the capture pulse.

@@ -215,12 +215,13 @@ Registers
 
 The registers are read and written through an APB3 slave. Addresses are byte
 addresses of 32-bit registers, so ``apb_paddr[1:0]`` must be zero. Every
-transfer has wait states because the register bank is on ``clk``, and the
-slave passes each access to it through a request and acknowledge handshake.
-At the nominal clocks a transfer takes three wait states, or four when its
-setup phase follows the previous transfer's last cycle, because the slave
-raises the next request only after the core has dropped the previous
-acknowledge.
+transfer that reaches the core has wait states because the register bank is
+on ``clk``, and the slave passes each access to it through a request and
+acknowledge handshake. At the nominal clocks such a transfer takes three wait
+states, or four when its setup phase follows the last cycle of a transfer
+that the core answered, because the slave raises the next request only after
+the core has dropped the previous acknowledge. An access refused because the
+APB side sees the core in reset ends in its first access cycle.
 
 .. list-table::
    :header-rows: 1

@@ -18,11 +18,11 @@ are red.
 
 **Status.** Release v1.4 is the current design and is signed off. It is
 revision 2 of the logic (the clock-recovery loop holds on a loss of block
-lock, `doc/spec.rst`, Holdover; `ID` 0x7D3A0002, IDCODE 0x27D3A001) with a
-mend for a short `rst_n` pulse, laid out by a run of the whole flow from
-`rtl/`. `make signoff THREADS=8 SIGNOFF_ARGS=--record` at 145fb72 ended
-SIGNOFF PASS (29 groups), on a build whose stages were made from an empty
-folder at 6d2dd14, whose flow inputs are the same, and reused by content.
+lock, `doc/spec.rst`, Holdover; `ID` 0x7D3A0002, IDCODE 0x27D3A001), laid
+out by a run of the whole flow from `rtl/`. `make signoff THREADS=8
+SIGNOFF_ARGS=--record` at 145fb72 ended SIGNOFF PASS (29 groups), on a
+build whose stages were made from an empty folder at 6d2dd14, whose flow
+inputs are the same, and reused by content.
 `signoff run signoff/yotei_dmap.toml --release` passed on that build
 (30 groups). A second build of 6d2dd14 in another checkout gave 91 of 92
 result files identical, the hand-off manifest, which names its commit,
@@ -32,21 +32,12 @@ v1.2's and v1.3's.
 
 ## What changed since v1.3
 
-- A pulse of `rst_n` that holds no rising edge of `clk` gives the core two
-  cycles of reset, one fewer than any longer pulse, and the datapath reset
-  follows one cycle later. The counters' event stage had no reset, so a
-  block decoded at the edge before the datapath reset could reach
-  `BLOCK_COUNT` after the reset, and the lane distributor's assertion
-  `a_two_cycles` looked back across the reset. The event stage now clears
-  with the counters, and the assertion requires the unit out of reset at
-  both edges it looks back to. The interface's edge counts for `rst_n` and
-  `presetn` are unchanged. The bench's `resets` run ends with eight such
-  pulses in full-rate traffic in lock, each followed by reads of every
-  counter, then a case with a `presetn` pulse between two `clk` edges. With
-  the event stage's reset taken out it fails at the first pulse
-  (`BLOCK_COUNT` reads 1), and it passes on the mended RTL with 151
-  assertions on. Sign-off's `faults` plants the event stage without its
-  reset and revision 1's loop, and each fails the bench.
+- After an `rst_n` pulse of any width, also one that holds no rising edge
+  of `clk`, the counters count no block decoded before it (`doc/spec.rst`,
+  Clocks, resets and modes). The bench's `resets` run checks every counter
+  after eight such pulses in full-rate traffic, and sign-off's `faults`
+  plants the counters' event stage without its reset, which that run
+  catches (`runs/release_run_v1_4.rst`).
 - Revision 2 is part of `rtl/`, `tb/`, `model/` and `test/`, and the layout
   is a new run of the whole flow, not an ECO on v1.2's. The ECO's patch,
   scripts and sign-off configuration stay in `eco/revision2/`, outside the
@@ -60,7 +51,10 @@ v1.2's and v1.3's.
   hold's edge counts, when `BLOCK_LOCK` changes, the `tck` edge that clears
   the TDR write bits in Test-Logic-Reset, and the resets in capture. The
   capture SDC of the hand-off says why `rst_n` and `presetn` are bounded
-  without a hold check.
+  without a hold check. After the tag, the documents changed alone: the
+  wait states of an APB access refused in reset (`doc/interface.rst`,
+  Registers), and when `trst_n` may be tied high (`doc/integration.rst`,
+  Resets).
 
 Earlier releases: v1.3 made revision 2 as a functional ECO on v1.2's layout
 (`runs/functional_eco.rst`); v1.2 made the flow repeat file for file and
@@ -111,20 +105,20 @@ Figures in this section come from the release run of 145fb72 unless a
 run is named.
 
 Closed: the specification (`doc/`), the reference model and its vectors,
-the full RTL at `DECODE_WIDTH` 2 with revision 2's holdover and the
-short-reset mend, the testbench and the function checks of sign-off, the
-flow from synthesis through scan, clock tree, hold repair, routing, the ECO
-and the threshold swap to filler, GDS and extraction, the hand-off views
-with their read-back check, and the project's own checks. v1.4 is signed
-off in `make signoff` and passes `--release`, and a second build gave the
-same files. CI runs the function checks beside the flow through placement.
+the full RTL at `DECODE_WIDTH` 2 with revision 2's holdover, the testbench
+and the function checks of sign-off, the flow from synthesis through scan,
+clock tree, hold repair, routing, the ECO and the threshold swap to filler,
+GDS and extraction, the hand-off views with their read-back check, and the
+project's own checks. v1.4 is signed off in `make signoff` and passes
+`--release`, and a second build gave the same files. CI runs the function
+checks beside the flow through placement.
 
 Open:
 
-- The short-reset mend rests on the bench and on reading. The units' reset
-  paths were read for a stage without reset between a unit that resets
-  later and one that resets earlier, and the counters' event stage was the
-  one found. The bench drives `rst_n` between two `clk` edges (eight
+- The design's behaviour after an `rst_n` pulse shorter than a `clk` cycle
+  rests on the bench and on reading. The units' reset paths were read for a
+  stage without reset between a unit that resets later and one that resets
+  earlier. The bench drives `rst_n` between two `clk` edges (eight
   pulses), `presetn` between two `clk` edges and for 0.5 ns, and `rst_n`
   for 1.9 ns, both shorter than a `pclk` cycle. No formal proof covers the
   two-cycle reset.
@@ -135,9 +129,7 @@ Open:
   folder. Its stages were built at 6d2dd14 and reused by content at
   145fb72, and its hand-off manifest names 52a1a08, the commit at which the
   views were written; no later commit changed an input of the flow or the
-  hand-off. A first sign-off at 52a1a08 failed `faults`, because the new
-  trials then missed the event stage without its reset; the bench was
-  mended at 145fb72 (`runs/release_run_v1_4.rst`).
+  hand-off (`runs/release_run_v1_4.rst`).
 - DRT-1231: an incremental detailed route on a routed database read back
   into a new session stopped on a pin without access point at untouched
   nets (`runs/eco_stage.rst`, `runs/functional_eco.rst`). The cause is not
